@@ -73,3 +73,14 @@ min = 2.5
 [[goal]]
 figure = "bench_read_latency_cycles"
 max = 7
+
+# Outline at RTL freeze: cells, taps and macros of both levels at 53% of the core, 1.6:1 wide
+[[goal]]
+figure = "die_area_um2"
+max = 40150
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.584
+max = 1.616

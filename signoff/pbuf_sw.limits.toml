@@ -27,3 +27,8 @@ name = "*"
 modes = ["scan_shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Partition outline at RTL freeze, as the top floorplan holds it
+[[goal]]
+figure = "die_area_um2"
+max = 9870
