@@ -72,6 +72,12 @@ synth: $(SYNTH_DIR)/pbuf_sw.v $(SYNTH_DIR)/jessamine_pbuf.v
 # Protocol models
 -include model/model.mk
 
+# Proofs, path reports and clock figures of the final layouts
+-include checks/mutant_proof.mk
+-include tools/mutant_proof.mk
+-include flow/closure.mk
+-include checks/clock_latency.mk
+
 LEVELS := pbuf_sw jessamine_pbuf
 
 # Sign-off bench on the sources
