@@ -11,9 +11,9 @@ set_wire_rc -clock -layer M5
 # Take the SRAM clock pins off the tree
 # Left on it, they are balanced with the registers or put on a tree of their
 # own far ahead of them. They are hung back on afterwards, each through a
-# buffer of its own from two levels above the leaf buffers, so that they are
-# clocked somewhat early and meet their 50 ps hold without delay cells. Their
-# 25 fF pins would slow the whole level if hung on it directly.
+# buffer of its own from some levels above the leaf buffers, so that they are
+# clocked early and meet their 50 ps hold without delay cells. Their 25 fF
+# pins would slow the whole level if hung on it directly.
 set block [ord::get_db_block]
 set sram_pins {}
 set sram_clocks [dict create]
@@ -110,8 +110,13 @@ foreach pin $sram_pins {
 }
 
 # Repair setup, then hold
+# Options of hold repair that only the installed tool knows come from its hook folder.
+set hold_repair_options {}
+if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)/hold_repair.tcl]} {
+  source $::env(LAYOUT_HOOKS)/hold_repair.tcl
+}
 repair_timing -setup -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 

@@ -42,11 +42,18 @@ set_global_routing_layer_adjustment M1-M7 $route_adjustment
 global_route -allow_congestion
 global_route -start_incremental
 
+# Read the options of hold repair
+# Options that only the installed tool knows come from its hook folder.
+set hold_repair_options {}
+if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)/hold_repair.tcl]} {
+  source $::env(LAYOUT_HOOKS)/hold_repair.tcl
+}
+
 # Repair setup, then hold, on the extracted wires
 # Setup is repaired with a margin, because the nets routed again come out
 # longer than the repair's estimate of them.
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 
 # Legalize only new and resized cells
 set locked {}

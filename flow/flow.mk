@@ -64,8 +64,16 @@ $(STAMP_DIR)/cts_$(1).sum: FORCE | $(LAYOUT_DIR)/$(1)/placed.def
 $(LAYOUT_DIR)/$(1)/cts.def: $(STAMP_DIR)/cts_$(1).sum
 	$$(call run_stage,$(1),flow/cts.tcl,cts)
 
-$(STAMP_DIR)/route_$(1).sum: FORCE | $(LAYOUT_DIR)/$(1)/cts.def
+# The port hold stage times the slow and fast corners, so it reads a block's fast view too.
+$(STAMP_DIR)/held_$(1).sum: FORCE | $(LAYOUT_DIR)/$(1)/cts.def $(subst _SS.lib,_FF.lib,$($(1)_BLOCK_LIBS))
 	$$(call write_stamp,$(LAYOUT_DIR)/$(1)/cts.def $($(1)_SDC_FILES) $($(1)_BLOCK_LIBS) \
+	  $(subst _SS.lib,_FF.lib,$($(1)_BLOCK_LIBS)) $(FLOW_COMMON) flow/port_hold.tcl)
+
+$(LAYOUT_DIR)/$(1)/held.def: $(STAMP_DIR)/held_$(1).sum
+	$$(call run_stage,$(1),flow/port_hold.tcl,port_hold,TIMING_CORNERS="SS FF")
+
+$(STAMP_DIR)/route_$(1).sum: FORCE | $(LAYOUT_DIR)/$(1)/held.def
+	$$(call write_stamp,$(LAYOUT_DIR)/$(1)/held.def $($(1)_SDC_FILES) $($(1)_BLOCK_LIBS) \
 	  $(FLOW_COMMON) flow/route.tcl $(wildcard $(LAYOUT_HOOKS)/*.tcl))
 
 $(LAYOUT_DIR)/$(1)/routed.def: $(STAMP_DIR)/route_$(1).sum
@@ -96,10 +104,11 @@ $(LAYOUT_DIR)/$(1)/%.png: $(LAYOUT_DIR)/$(1)/%.def flow/picture.tcl
 	LEVEL=$(1) BUILD_DIR=$(LAYOUT_DIR)/$(1) DEF_FILE=$$< IMAGE_FILE=$$@ IMAGE_WIDTH=1000 \
 	  BLOCK_LEFS="$($(1)_BLOCK_LEFS)" QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 
-.PHONY: floorplan-$(1) place-$(1) cts-$(1) route-$(1) eco-$(1) final-$(1) check-$(1)
+.PHONY: floorplan-$(1) place-$(1) cts-$(1) held-$(1) route-$(1) eco-$(1) final-$(1) check-$(1)
 floorplan-$(1): $(LAYOUT_DIR)/$(1)/floorplan.def
 place-$(1): $(LAYOUT_DIR)/$(1)/placed.def
 cts-$(1): $(LAYOUT_DIR)/$(1)/cts.def
+held-$(1): $(LAYOUT_DIR)/$(1)/held.def
 route-$(1): $(LAYOUT_DIR)/$(1)/routed.def
 eco-$(1): $(LAYOUT_DIR)/$(1)/eco.def
 final-$(1): $(LAYOUT_DIR)/$(1)/final.def $(LAYOUT_DIR)/$(1)/final.gds

@@ -1,7 +1,7 @@
 # Routing stage
 
 source [file join [file dirname [info script]] load.tcl]
-load_stage cts
+load_stage held
 read_constraints
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -21,8 +21,12 @@ set setup_repair_options {}
 if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)/route_repair.tcl]} {
   source $::env(LAYOUT_HOOKS)/route_repair.tcl
 }
+set hold_repair_options {}
+if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)/hold_repair.tcl]} {
+  source $::env(LAYOUT_HOOKS)/hold_repair.tcl
+}
 repair_timing -setup -skip_buffer_removal {*}$setup_repair_options
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental -congestion_report_file $build_dir/congestion_repaired.rpt

@@ -57,10 +57,22 @@ set place_pad 1
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_cluster_size 20
-set sram_clock_buffer BUFx4_ASAP7_75t_SL
-set sram_clock_levels 2
 set clock_cluster_diameter 40
+set sram_clock_buffer BUFx4_ASAP7_75t_SL
+
+# The SRAM clocks are taken this many levels above the leaf buffers, about
+# 50 ps ahead of the registers at the top. The partition's tree has only three
+# levels, so its SRAMs take the net of its root buffer.
+set sram_clock_levels [dict get {jessamine_pbuf 3 pbuf_sw 2} $level]
 set hold_margin 10
+
+# Port hold
+# The fast corner's hold at an input is met once behind its port buffer, in
+# buffers of about 15 ps there, while setup through the port keeps 60 ps.
+set port_hold_buffer BUFx2_ASAP7_75t_R
+set port_hold_target 15
+set port_hold_buffer_delay 15
+set port_hold_setup_reserve 60
 
 # Routing
 set route_adjustment 0.25

@@ -98,13 +98,16 @@ proc place_group {names edge start step layers} {
 }
 
 # Place the pins by group
-# West pins sit two M6 tracks apart. North pins alternate between M5 and M7,
+# The clock and reset stand on the west edge between the groups of ports 0
+# and 1, facing the top's clock pin, so that the domain clock takes the short
+# way from it and the tree inside starts near the middle. West pins sit two M6
+# tracks apart. North pins alternate between M5 and M7,
 # so that neighbours on one layer stand five M5 tracks apart and the wires
 # leaving them need no M4 jogs under the edge.
 set test_pins {test_mode scan_en scan_in[0] scan_out[0] scan_in[1] scan_out[1]}
 place_group $test_pins west 1.0 0.256 M6
 place_group [port_pins 0] west 5.0 0.128 M6
+place_group {clk rst_n} west 44.0 0.256 M6
 place_group [port_pins 1] west 50.0 0.128 M6
-place_group {clk rst_n} north 1.0 0.384 {M5 M7}
 place_group [port_pins 2] north 4.0 0.12 {M5 M7}
 place_group [port_pins 3] north 53.0 0.12 {M5 M7}
