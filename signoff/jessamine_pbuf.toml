@@ -22,6 +22,7 @@ sdc = ["constraints/jessamine_pbuf.scan_shift.sdc"]
 # Memories
 [[macro]]
 name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"

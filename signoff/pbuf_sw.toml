@@ -18,6 +18,7 @@ sdc = ["constraints/pbuf_sw.scan_shift.sdc"]
 # Memories
 [[macro]]
 name = "fakeram_256x128"
+model = ["tb/fakeram_256x128.sv"]
 
 # The page-table SRAM is not in the partition, but the bench runs it with the rest of the top
 [[macro]]
@@ -43,3 +44,10 @@ load_ff = 4
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition's clock gate and clamps sit in the top, so nothing inside reads test_mode; the port stays for the pin plan"
+
+# Bench of the partition alone
+# Its outputs during write slots and its SRAM pins show nowhere at the top's ports.
+[[extra_bench]]
+top = "pbuf_sw_tb"
+files = ["tb/pbuf_tb_pkg.sv", "tb/pbuf_sw_monitor.sv", "tb/pbuf_sw_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]

@@ -203,7 +203,7 @@ module pbuf_tb;
   endfunction
 
   function automatic int total_errors();
-    return errors + u_ref.errors + u_power.rule_breaks;
+    return errors + u_ref.errors + u_power.rule_breaks + monitor_errors;
   endfunction
 
   // Engine port driver
@@ -244,6 +244,14 @@ module pbuf_tb;
     end
     return taken == sent_total && u_ref.open_requests() == 0;
   endfunction
+
+  // Tell the SRAM model when no request has been open for a few cycles
+  int quiet_samples = 0;
+
+  always @(posedge sample) begin
+    quiet_samples = judge && rst_n === 1'b1 && ports_idle() ? quiet_samples + 1 : 0;
+    quiet = quiet_samples >= 4;
+  end
 
   function automatic void clear_results();
     for (int k = 0; k < 4; k++)
@@ -2385,6 +2393,7 @@ module pbuf_tb;
                u_ref.skipped, u_power.rule_breaks);
       $display("statuses 0 to 3: %0d %0d %0d %0d, APB accesses of %0d to %0d pclk cycles", u_ref.status_count[0],
                u_ref.status_count[1], u_ref.status_count[2], u_ref.status_count[3], apb_shortest, apb_longest);
+      $display("SRAM edges checked while no request was open: %0d", quiet_checks);
       if (u_ref.open_requests() > 0)
         $display("ERROR %0d requests still open at the end", u_ref.open_requests());
       if (total == 0 && u_ref.open_requests() == 0)

@@ -35,4 +35,24 @@ package pbuf_tb_pkg;
     logic [127:0] wdata;
   } stimulus_t;
 
+  // State shared with the SRAM model and the partition monitor
+  int unsigned monitor_errors = 0;
+  bit quiet = 1'b0;
+  longint unsigned quiet_checks = 0;
+  longint unsigned pin_checks = 0;
+  longint unsigned read_returns = 0;
+  longint unsigned read_data_checks = 0;
+  longint unsigned write_returns = 0;
+  longint unsigned sram_edges [8] = '{default: 0};
+  logic sram_ce [8];
+  logic sram_we [8];
+  logic [7:0] sram_addr [8];
+  logic [127:0] sram_wdata [8];
+
+  function automatic void monitor_fail(string text);
+    monitor_errors = monitor_errors + 1;
+    if (monitor_errors <= 20)
+      $display("ERROR %.1f ns: %s", $realtime, text);
+  endfunction
+
 endpackage
