@@ -1,0 +1,51 @@
+# Worst paths and margins of the final layouts
+
+# Layouts and sign-off results under report
+# A % in a parasitics path stands for the corner.
+BUILD ?= build
+CLOSURE_DIR ?= $(BUILD)/closure-paths
+CLOSURE_TOP_NETLIST ?= $(BUILD)/layout/jessamine_pbuf/final.v
+CLOSURE_SW_NETLIST ?= $(BUILD)/layout/pbuf_sw/final.v
+CLOSURE_TOP_SPEF ?= $(BUILD)/signoff/jessamine_pbuf/parasitics/%.spef
+CLOSURE_SW_SPEF ?= $(BUILD)/signoff/pbuf_sw/parasitics/%.spef
+CLOSURE_TOP_REPORT ?= $(BUILD)/signoff/jessamine_pbuf/report.json
+CLOSURE_SW_REPORT ?= $(BUILD)/signoff/pbuf_sw/report.json
+jessamine_pbuf_CLOSURE_REPORT = $(CLOSURE_TOP_REPORT)
+pbuf_sw_CLOSURE_REPORT = $(CLOSURE_SW_REPORT)
+
+CLOSURE_TIMER := sta -no_splash -exit -threads 4
+CLOSURE_CORNERS := SS FF
+jessamine_pbuf_CLOSURE_MODES := func func_swoff scan_shift
+pbuf_sw_CLOSURE_MODES := func scan_shift
+
+# Run one timer session of a level, mode and corner
+# 1: level, 2: mode, 3: corner
+define closure_session
+$(CLOSURE_DIR)/$(1)/$(2)_$(3).txt: flow/path_groups.tcl $(wildcard constraints/*.sdc) $($(1)_CLOSURE_REPORT) \
+  $(CLOSURE_SW_NETLIST) $(subst %,$(3),$(CLOSURE_SW_SPEF)) \
+  $(if $(filter jessamine_pbuf,$(1)),checks/flat_design.tcl $(CLOSURE_TOP_NETLIST) $(subst %,$(3),$(CLOSURE_TOP_SPEF)))
+	@mkdir -p $$(@D)
+	@echo "closure-paths: $(1), $(2) at $(3)"
+	@LEVEL=$(1) BUILD_DIR=$(CLOSURE_DIR) MODE=$(2) CORNER=$(3) SDC_FILE=constraints/$(1).$(2).sdc \
+	  TOP_NETLIST=$(CLOSURE_TOP_NETLIST) SW_NETLIST=$(CLOSURE_SW_NETLIST) \
+	  TOP_SPEF=$(subst %,$(3),$(CLOSURE_TOP_SPEF)) SW_SPEF=$(subst %,$(3),$(CLOSURE_SW_SPEF)) \
+	  REPORT_FILE=$($(1)_CLOSURE_REPORT) SUMMARY_FILE=$$@ \
+	  $(CLOSURE_TIMER) flow/path_groups.tcl > $(CLOSURE_DIR)/$(1)/$(2)_$(3).log 2>&1 || \
+	  { grep -E '^ *(FAIL|Error)' $(CLOSURE_DIR)/$(1)/$(2)_$(3).log || true; \
+	    echo "closure-paths: FAIL, see $(CLOSURE_DIR)/$(1)/$(2)_$(3).log"; exit 1; }
+	@sed -n 2p $$@
+endef
+
+CLOSURE_SECTIONS :=
+$(foreach level,jessamine_pbuf pbuf_sw,$(foreach mode,$($(level)_CLOSURE_MODES),$(foreach corner,$(CLOSURE_CORNERS),\
+  $(eval $(call closure_session,$(level),$(mode),$(corner)))\
+  $(eval CLOSURE_SECTIONS += $(CLOSURE_DIR)/$(level)/$(mode)_$(corner).txt))))
+
+$(CLOSURE_DIR)/summary.txt: $(CLOSURE_SECTIONS)
+	cat $^ > $@
+	@echo "closure-paths: summary in $@"
+
+# Each session takes four threads, so the sessions run one at a time.
+.PHONY: closure-paths
+.NOTPARALLEL: $(CLOSURE_DIR)/summary.txt
+closure-paths: $(CLOSURE_DIR)/summary.txt
