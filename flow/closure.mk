@@ -49,3 +49,9 @@ $(CLOSURE_DIR)/summary.txt: $(CLOSURE_SECTIONS)
 .PHONY: closure-paths
 .NOTPARALLEL: $(CLOSURE_DIR)/summary.txt
 closure-paths: $(CLOSURE_DIR)/summary.txt
+
+# Clock tree of each level by branch, at the clock tree stage with estimated wires
+.PHONY: clock-branches
+clock-branches: $(BUILD)/layout/pbuf_sw/cts.def $(BUILD)/layout/jessamine_pbuf/cts.def
+	$(call run_stage,pbuf_sw,flow/clock_branches.tcl,clock_branches,STAGE=cts)
+	$(call run_stage,jessamine_pbuf,flow/clock_branches.tcl,clock_branches,STAGE=cts)
