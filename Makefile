@@ -121,10 +121,13 @@ early-jessamine_pbuf: $(SYNTH_DIR)/jessamine_pbuf.v
 
 # Whole sign-off, the partition first, then the project's own checks
 # Both levels are rebuilt to GDS first, since the command builds nothing itself.
+# A release run passes SIGNOFF_FLAGS="--release --record".
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff: handoff pictures
-	$(SIGNOFF) run signoff/pbuf_sw.toml
-	$(SIGNOFF) run signoff/jessamine_pbuf.toml
+	$(SIGNOFF) run signoff/pbuf_sw.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/jessamine_pbuf.toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks
 
 # Continuous integration

@@ -5,9 +5,11 @@ The plan was reviewed before any design work by readers who had no part in it an
 requirements and the plan. Each finding below was accepted and the plan carries its fix. A second set of
 cases was found later by reading the plan and the requirements; those rows are marked R2. The changes
 made to the plan during the first layout and synthesis were reviewed the same way, by a reader who had
-only the requirements, the plan and the list of changes; those rows are marked R3. The last column
-names the test or run that covers the row. Every one of them passes on the released design (sign-off
-run ``signoff_3`` and the project's checks on the same final netlists, recorded in ``runs/``).
+only the requirements, the plan and the list of changes; those rows are marked R3. The changes of the
+closure work (clock structure, SRAM clock schedule, input hold and the benches' SRAM checks) were reviewed
+in the same way, and those rows are marked R4. The last column names the test or run that covers the
+row. Every one of them passes on the released design (sign-off run RELEASE_RUN and the project's checks on
+the same final netlists, recorded in ``runs/``).
 
 .. list-table::
    :header-rows: 1
@@ -163,4 +165,55 @@ run ``signoff_3`` and the project's checks on the same final netlists, recorded 
      - The die is derived again from the measured flat area of the final netlists, at 1.6:1. No logic is
        added to reach the cell count.
      - The floorplan check in CI (utilization counted flat).
-
+   * - R4.1
+     - The domain clock gate now stands beside u_sw's west edge. If its row were cut off from the top's
+       rails, or joined to VDD_SW, the gate would float or switch off with the domain.
+     - low
+     - None needed. The gate is placed in a top row that ends at u_sw's halo, on VDD, and the layout
+       swaps it for a larger gate of the same function.
+     - Sign-off grid, LVS and equivalence of the final netlist, the flat clock tree check and the
+       four-state run with the domain off (``checks/isolation``).
+   * - R4.2
+     - The tree is balanced at SS to the insertion delay that u_sw's timing view states. The two levels
+       could part at TT or FF, and a stale view would shift u_sw's latency.
+     - medium
+     - The top is synthesized and laid out against the views of u_sw's final layout, each corner written
+       in a session of its own. Skew is measured over both levels at every corner.
+     - ``make clock-latency`` and the flat clock tree check at SS, TT and FF in every mode, and the flat
+       timing check across both levels (``checks/flat_timing``).
+   * - R4.3
+     - The SRAMs inside u_sw come only about 16 ps before its flip-flops, not the planned 50 ps, so their
+       data pins need hold delay at FF.
+     - medium
+     - Accepted and stated in the specification: the partition's three-level tree gives no earlier net
+       than its root's. The repair adds the delay, and hold at FF is met.
+     - Sign-off hold of pbuf_sw at FF and the hold buffer count in the closure record.
+   * - R4.4
+     - If the input delays counted from the ideal clock edge, the engine inputs would miss hold only
+       because the registers see the propagated latency, and the delay cells would cost real setup once
+       the engines balance to the slice.
+     - none
+     - None needed. Every port budget counts from the mean clock arrival at the registers, as the
+       integration notes state, so the delay cells answer the hold uncertainty and the short paths alone.
+     - Sign-off's port budget and slack checks at every corner.
+   * - R4.5
+     - With hold repair mending only the ends under its margin, a gap between the layout's hold
+       analysis and sign-off's would no longer be hidden by padding.
+     - medium
+     - The layout reads the same constraints with the same derates and removes common clock path as
+       sign-off does. The 10 ps margin stays.
+     - Sign-off hold at SS, TT and FF in every mode, and the flat timing check.
+   * - R4.6
+     - A bench model of the data SRAM that differs from the kit's could hide a late or missing read.
+     - high
+     - The model reads the old word on a write, gives no data after an edge without enable and loses
+       every word on an unknown control, as the kit's does, and only adds the idle check. The benches also
+       pass with the kit's own model.
+     - Sign-off bench and mutants at both levels with the model, and a bench run with the kit's model
+       (closure record).
+   * - R4.7
+     - Two expectations of the partition bench (a write slot returns the last read, a port that no bank
+       owns returns zero) come from the implementation, not from the interface.
+     - low
+     - The specification now states both at the boundary of u_sw.
+     - Bench ``pbuf_sw_tb`` (seeds 1 to 3).

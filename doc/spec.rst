@@ -429,10 +429,25 @@ north edge, and clamps stand beside both edges.
 Clock
 ~~~~~
 
-The clock pin is on the south edge at the west corner, where the clock arrives from the chip spine. A trunk
-on M6 and M7 runs to the centre of the always-on area and to the domain clock gate of ``u_sw``. The top's
-tree is balanced to the insertion delay that the timing view of ``u_sw`` states. Clock nets are routed
-on M4 to M7, and before routing their parasitics are estimated on M5 and above.
+The clock pin is on the south edge at the west corner, where the clock arrives from the chip spine. The
+latest branch of the clock is the one into ``u_sw``, because the partition's own tree follows the domain
+clock gate, and the whole tree is balanced to it. That branch therefore takes the shortest way: the clock
+and reset pins of ``u_sw`` stand in the middle of its west edge, between the pins of ports 0 and 1 and
+facing the clock pin, and the domain clock gate (an ICGx4 in SLVT, sized up from the gate that the RTL
+names) stands beside them. The tree builder builds the rest of the tree from the clock pin with a skew
+bound and balances the top's flip-flops to the insertion delay that the timing view of ``u_sw`` states.
+Clock nets are routed on M4 to M7, and before routing their parasitics are estimated on M5.
+
+The SRAM clock pins are taken off the tree while it is built and hung back on, each through a buffer of
+its own, from the net three levels above the leaf buffers at the top and from the net of the root buffer
+in ``u_sw``, whose tree has three levels. This clocks the top's SRAMs about 50 ps ahead of the flip-flops,
+which meets their 50 ps hold without delay cells. The partition's SRAMs come about 15 ps ahead of its own
+flip-flops, as early as its root allows.
+
+The plan's pre-placed trunk on M6 and M7, with the tree builder below a tap for each region, was built
+and not kept. The builder does not balance the trees below separate taps against each other, which left
+173 ps of skew at the clock tree stage, while the tree from the clock pin met the skew bound with less
+insertion delay once the branch into ``u_sw`` was short. The closure record in ``runs/`` gives both.
 
 Power grid and bumps
 ~~~~~~~~~~~~~~~~~~~~
@@ -510,8 +525,8 @@ Clock tree
      - Derivation
    * - Insertion delay
      - 350 ps
-     - About 150 ps from the pin to the clock pin of ``u_sw`` and 130 ps inside it, 280 ps with 70 ps of
-       margin. About 300 ps to the farthest flip-flop of the top, with 50 ps of margin.
+     - About 110 ps from the pin to the clock pin of ``u_sw`` and 130 ps inside it, 240 ps with 110 ps of
+       margin. The top's flip-flops are balanced to it, and the latest of them come at about 285 ps.
    * - Skew
      - 80 ps
      - Over every flip-flop of both levels. The SRAM clock pins are scheduled about 50 ps early on purpose
@@ -543,6 +558,12 @@ Boundary of u_sw
 The inside figure is the 1,000 ps cycle less the outside budget and the 30 ps setup uncertainty. The
 outside budgets are the larger because the issue buses cross the die and the return data also passes the
 clamps.
+
+Grant bit ``bank_grant_q[4 * (b - 4) + k]`` high in one cycle makes bank ``b`` take port ``k``'s issue
+fields at the next edge, and the SRAM is enabled only in the cycle after a grant. Three edges after the
+grant, ``p<k>_return_data`` shows the bank's output register. That register is loaded only in the cycle
+after a read, so for a write grant it still holds the bank's last read line. A port that no bank owns in
+that cycle returns zero. The bench of ``pbuf_sw`` alone checks all of this in every cycle.
 
 Port budgets
 ~~~~~~~~~~~~
