@@ -182,7 +182,7 @@ the same final netlists, recorded in ``runs/``).
      - ``make clock-latency`` and the flat clock tree check at SS, TT and FF in every mode, and the flat
        timing check across both levels (``checks/flat_timing``).
    * - R4.3
-     - The SRAMs inside u_sw come only about 16 ps before its flip-flops, not the planned 50 ps, so their
+     - The SRAMs inside u_sw come only about 13 ps before its flip-flops, not the planned 50 ps, so their
        data pins need hold delay at FF.
      - medium
      - Accepted and stated in the specification: the partition's three-level tree gives no earlier net

@@ -441,7 +441,7 @@ Clock nets are routed on M4 to M7, and before routing their parasitics are estim
 The SRAM clock pins are taken off the tree while it is built and hung back on, each through a buffer of
 its own, from the net three levels above the leaf buffers at the top and from the net of the root buffer
 in ``u_sw``, whose tree has three levels. This clocks the top's SRAMs about 50 ps ahead of the flip-flops,
-which meets their 50 ps hold without delay cells. The partition's SRAMs come about 15 ps ahead of its own
+which meets their 50 ps hold without delay cells. The partition's SRAMs come about 13 ps ahead of its own
 flip-flops, as early as its root allows.
 
 The plan's pre-placed trunk on M6 and M7, with the tree builder below a tap for each region, was built
