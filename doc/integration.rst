@@ -8,8 +8,8 @@ supply (VDD), a switched supply (VDD_SW) for banks 4 to 7 in the partition ``u_s
 (VSS). The pins, registers and protocols are specified in the jessamine-pbuf interface document, and the
 design in the jessamine-pbuf specification.
 
-The figures in these notes come from the layouts built at commit 30e0f70 and from sign-off run
-``signoff_3`` on them (see ``runs/``). Each table names the run or the command that made it, and you get
+The figures in these notes come from the layouts built at commit ceac13b and from sign-off run
+``signoff_4`` on them (see ``runs/``). Each table names the run or the command that made it, and you get
 the current figures by running that command on a new layout.
 
 Hand-off views
@@ -68,10 +68,10 @@ The slice expects flip-chip bumps on a 50 um grid centred on the die, 5 columns 
 on a 16 um pad over the M9 straps of its own net, and every strap under the pad is a feed point of the IR
 analysis. Power and ground alternate as a checkerboard, and the power sites over ``u_sw`` carry VDD_SW.
 The table gives the bump centres from the south-west corner of the die, with the number of straps under
-each pad in parentheses. It comes from the top floorplan of commit 30e0f70, which writes the feed points
+each pad in parentheses. It comes from the top floorplan of commit ceac13b, which writes the feed points
 that the sign-off configuration of the top lists.
 
-.. list-table:: Bump sites, layout of commit 30e0f70
+.. list-table:: Bump sites, layout of commit ceac13b
    :header-rows: 1
    :widths: 20 16 16 16 16 16
 
@@ -114,7 +114,7 @@ power, the power at which the grid is analysed. The drops of the two levels add 
 nominal voltage, so the whole budget lies between the pads and the cells. The drop in the package, the
 bumps and the board is outside it, and you must budget it at chip level.
 
-.. list-table:: Static IR drop at streaming power, run signoff_3
+.. list-table:: Static IR drop at streaming power, run signoff_4
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -123,21 +123,22 @@ bumps and the board is outside it, and you must budget it at chip level.
      - ``u_sw`` (at most 0.4%)
      - Both levels (at most 2.4%)
    * - VDD
-     - 1.55%
+     - 1.502%
      - not present
-     - 1.55%
+     - 1.502%
    * - VDD_SW
-     - 1.40%
-     - 0.15%
-     - 1.55%
+     - 1.396%
+     - 0.226%
+     - 1.623%
    * - VSS
-     - 1.20%
-     - 0.30%
-     - 1.50%
+     - 1.197%
+     - 0.340%
+     - 1.537%
 
-The streaming workload draws 83.3 mW at TT in the same run, 28.5 mW of it in ``u_sw`` on VDD_SW. The power
-and the drop are estimates, because the SRAM power is the stated 3 mW for each data bank and 1 mW for each
-page-table macro, and because the activity comes from a simulation without cell delays.
+Each sum adds the unrounded drops of the two sign-off reports, as the project's IR check (``make checks``)
+does. The streaming workload draws 83.7 mW at TT in the same run, 28.4 mW of it in ``u_sw`` on VDD_SW.
+The power and the drop are estimates, because the SRAM power is the stated 3 mW for each data bank and
+1 mW for each page-table macro, and because the activity comes from a simulation without cell delays.
 
 Board regulator
 ~~~~~~~~~~~~~~~
@@ -195,10 +196,15 @@ Clock
 balancing with the spine. The slice's own tree holds the insertion delay from the ``clk`` pin to every
 flip-flop of both levels to at most 350 ps, and the skew over them to at most 80 ps.
 
+The branch into ``u_sw`` passes the domain clock gate, an ICGx4 in SLVT that is placed in the top beside
+the clock and reset pins of ``u_sw``. These pins are in the middle of the partition's west edge, between
+its pins of ports 0 and 1. The top's SRAM clock pins hang on the tree three levels above the leaf buffers,
+and those of ``u_sw`` on the root of its own tree, so every SRAM is clocked ahead of the flip-flops.
+
 Neighbouring slices balance to the mean clock arrival at the top's registers, and every port budget of the
 slice counts from that mean (see Port budgets). The tables give the arrivals from the clock pin for each
-mode and corner, as ``make clock-latency`` measures them on the final layouts of commit 30e0f70 with the
-parasitics of run ``signoff_3``. The command runs one timer session of two threads for each mode and
+mode and corner, as ``make clock-latency`` measures them on the final layouts of commit ceac13b with the
+parasitics of run ``signoff_4``. The command runs one timer session of two threads for each mode and
 corner, about a minute each, so ``make -j2 clock-latency`` stays within four threads. Each arrival is the
 midpoint of the early and the late arrival, which sheds the 5% derates. The columns are as follows.
 
@@ -213,33 +219,33 @@ midpoint of the early and the late arrival, which sheds the 5% derates. The colu
 
 In func_swoff the domain clock is stopped, so only the top's registers are measured.
 
-``clk``, from ``make clock-latency`` on the layouts of commit 30e0f70 (ps):
+``clk``, from ``make clock-latency`` on the layouts of commit ceac13b (ps):
 
 ==========  ======  =====  =====  =====  ====  =====  =====  =======  ==============  ====
 Mode        Corner  Mean   Min    Max    Skew  Late   Top    u_sw     SRAM            Slew
 ==========  ======  =====  =====  =====  ====  =====  =====  =======  ==============  ====
-func        SS      300.4  283.8  311.2  27.4  332.9  301.7  290.6    266.2 to 281.4  24.6
-func        TT      231.5  220.2  240.0  19.8  256.4  232.3  225.6    204.9 to 219.0  16.4
-func        FF      193.4  184.8  200.9  16.1  214.2  193.8  190.2    170.2 to 184.7  12.4
-func_swoff  SS      301.7  293.4  311.2  17.9  332.9  301.7  stopped  266.2 to 280.9  24.6
-func_swoff  TT      232.3  226.0  240.0  14.0  256.4  232.3  stopped  204.9 to 215.1  16.4
-func_swoff  FF      193.8  188.4  200.9  12.5  214.2  193.8  stopped  170.2 to 178.0  12.4
-scan_shift  SS      300.4  283.8  311.2  27.4  332.9  301.7  290.6    266.2 to 281.4  24.6
-scan_shift  TT      231.5  220.2  240.0  19.8  256.4  232.3  225.6    204.9 to 219.0  16.4
-scan_shift  FF      193.4  184.8  200.9  16.1  214.2  193.8  190.2    170.2 to 184.7  12.4
+func        SS      242.3  216.0  258.4  42.4  277.8  244.8  223.1    175.2 to 211.4  35.5
+func        TT      185.4  163.9  196.7  32.8  211.1  187.1  172.4    133.8 to 164.2  23.3
+func        FF      154.2  135.9  163.4  27.5  174.4  155.4  144.9    111.0 to 138.3  17.4
+func_swoff  SS      244.8  231.4  258.4  27.0  277.8  244.8  stopped  175.2 to 194.3  35.5
+func_swoff  TT      187.1  176.8  196.7  20.0  211.1  187.1  stopped  133.8 to 147.9  23.3
+func_swoff  FF      155.4  146.9  163.4  16.4  174.4  155.4  stopped  111.0 to 121.7  17.4
+scan_shift  SS      242.3  216.0  258.4  42.4  277.8  244.8  223.1    175.2 to 211.4  35.5
+scan_shift  TT      185.4  163.9  196.7  32.8  211.1  187.1  172.4    133.8 to 164.2  23.3
+scan_shift  FF      154.2  135.9  163.4  27.5  174.4  155.4  144.9    111.0 to 138.3  17.4
 ==========  ======  =====  =====  =====  ====  =====  =====  =======  ==============  ====
 
 ``pclk`` reaches the 90 flip-flops of the APB slave, its synchronizers and its reset synchronizer, all in
 the top. Its arrivals are the same in every mode.
 
-``pclk``, from ``make clock-latency`` on the layouts of commit 30e0f70 (ps):
+``pclk``, from ``make clock-latency`` on the layouts of commit ceac13b (ps):
 
 ======  =====  =====  =====  =====  =====  =====
 Corner  Mean   Min    Max    Skew   Late   Slew
 ======  =====  =====  =====  =====  =====  =====
-SS      57.9   57.1   58.4   1.3    63.8   30.4
-TT      43.5   42.5   44.0   1.5    47.9   20.1
-FF      35.6   34.5   36.3   1.8    39.2   15.1
+SS      58.2   57.7   58.9   1.2    64.4   29.9
+TT      43.8   43.2   44.5   1.3    48.5   19.8
+FF      35.9   35.2   36.6   1.4    39.6   14.9
 ======  =====  =====  =====  =====  =====  =====
 
 The top's mean agrees with the mean arrivals in the top's sign-off report to 0.1 ps. The project's clock
@@ -252,7 +258,7 @@ Every budget counts from the mean clock arrival at the top's registers, given in
 input budget is the time that your logic may take from the clock edge at that mean to the slice's pin, and
 an output budget is the time that it may take from the pin to the next edge at that mean. If your
 registers are balanced to the same mean, the budgets are your own path delays. Seen from the clock
-pin, each budget is shifted by the mean arrival of its corner (301.7 ps for ``clk`` at SS), and the
+pin, each budget is shifted by the mean arrival of its corner (244.8 ps for ``clk`` at SS), and the
 stand-alone SDC of each corner states that shift.
 
 .. list-table:: Port budgets of the functional modes, from the constraints and the sign-off limits
@@ -303,7 +309,7 @@ keep their functional budgets there, and every scan port gets 4 ns at each end, 
 The minimum input and output delay of every port is 0 for hold. The inside figure is what remains of the
 cycle after the budget and the setup uncertainty (30 ps on ``clk`` and 300 ps on ``pclk``). The block was
 timed with each input driven by a BUFx2_ASAP7_75t_R and each output loaded with 4 fF. In sign-off the
-registers behind the ``clk`` ports are clocked within 9.3 ps of the mean at SS (run ``signoff_3``, against
+registers behind the ``clk`` ports are clocked within 13.6 ps of the mean at SS (run ``signoff_4``, against
 50 ps allowed), so each of them sees its budget to within that amount.
 
 ``rst_n`` and ``presetn`` are asynchronous. Their assertion is bounded to one ``clk`` cycle into their
@@ -314,9 +320,9 @@ Pins
 ----
 
 The signal pins are on M5 on the north and south edges and on M6 on the west edge. The table comes from the
-pin order view of the final layout of commit 30e0f70, which gives every pin.
+pin order view of the final layout of commit ceac13b, which gives every pin.
 
-.. list-table:: Pin groups, layout of commit 30e0f70
+.. list-table:: Pin groups, layout of commit ceac13b
    :header-rows: 1
    :widths: 44 12 28 16
 
@@ -414,7 +420,7 @@ Scan and test mode
 The slice has 12 scan chains. No chain crosses a supply domain or a clock, and the 8 reset synchronizer
 flip-flops are left out of the chains. Chains 0 to 7 return their data inverted.
 
-.. list-table:: Scan chains, final netlists of commit 30e0f70
+.. list-table:: Scan chains, final netlists of commit ceac13b
    :header-rows: 1
    :widths: 14 12 30 14 30
 
@@ -464,7 +470,7 @@ These figures rest on the typical-only SRAM views, which the specification marks
 - The power and the IR drop, which take the stated macro power.
 
 The DRC deck ran on a sample of windows, 84 of the top's 416 and 36 of the 110 of ``u_sw`` in run
-``signoff_3``. The SRAM macros are black boxes at DRC and LVS, and LVS traces the metal to the cells' pins
+``signoff_4``. The SRAM macros are black boxes at DRC and LVS, and LVS traces the metal to the cells' pins
 without extracting devices, because the kit has no LVS deck. The kit has no antenna rules either, so
 antennas were not checked.
 
