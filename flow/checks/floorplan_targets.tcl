@@ -403,8 +403,9 @@ if {$level eq "pbuf_sw"} {
       check_beside "bank_grant_q\[[expr {4 * ($bank - 4) + $port}]\]" "p${port}_*" $side
     }
   }
-  check_pins clk north 0 5
-  check_pins rst_n north 0 5
+  check_pins clk west 0 $height
+  check_pins rst_n west 0 $height
+  check_order {p0_* clk rst_n p1_*} west
   check_pins scan_* west 0 5
   check_pins test_mode west 0 5
   check_layers
