@@ -125,7 +125,7 @@ early-jessamine_pbuf: $(SYNTH_DIR)/jessamine_pbuf.v
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
-signoff: handoff pictures
+signoff: handoff-views pictures
 	$(SIGNOFF) run signoff/pbuf_sw.toml $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/jessamine_pbuf.toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks

@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] load.tcl]
 load_stage final
 
-# Find each pin's edge and place along it
+# Find each signal pin's edge and place along it
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set die_x0 [$die xMin]
@@ -13,6 +13,9 @@ set die_y1 [$die yMax]
 set unit [$block getDbUnitsPerMicron]
 set rows {}
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
   foreach bpin [$bterm getBPins] {
     set box [$bpin getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -29,6 +32,7 @@ foreach bterm [$block getBTerms] {
 # Write the pins edge by edge, west to east and south to north
 set out [open $build_dir/$level.pins.txt w]
 puts $out "# edge position_um pin layer"
+puts $out "# The supplies VDD, VDD_SW and VSS are M9 pins at the bump sites, as the LEF gives them."
 foreach edge {north east south west} {
   foreach row [lsort -real -index 1 [lsearch -all -inline -index 0 $rows $edge]] {
     lassign $row side along name layer
