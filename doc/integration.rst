@@ -15,8 +15,10 @@ the current figures by running that command on a new layout.
 Hand-off views
 --------------
 
-You build the views with ``make handoff-views``. It takes them from the final layouts of both levels and
-writes them to ``build/handoff/``.
+You build the views with ``make handoff-views``. It takes them from the final layouts of both levels,
+writes them to ``build/handoff/`` and lists each file with its checksum in ``SHA256SUMS``. ``make
+handoff-check`` reads each view back in KLayout and the timer, and compares the port timing of each
+abstract with that of the full netlist at the same corner (``runs/handoff_views.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -24,31 +26,36 @@ writes them to ``build/handoff/``.
 
    * - View
      - Contents
-   * - GDS
+   * - GDS (``jessamine_pbuf.gds``)
      - Layout of the top with ``u_sw`` merged in. The SRAM macros have no layout in it, because the
        platform has none, so you must merge their layout at chip level.
-   * - LEF
-     - Outline, signal pins, blockages, and the supply pins VDD, VDD_SW and VSS on M9 at the bump sites
-   * - Netlist
-     - Final Verilog netlist of each level after scan stitching and ECOs, and one file that holds the top
-       with ``u_sw`` as a hierarchy, both modules together
+   * - LEF (``jessamine_pbuf.lef``)
+     - Outline, signal pins, blockages, and the supply pins VDD, VDD_SW and VSS on M9 as the strap pieces
+       under each bump pad, one port for each bump
+   * - Netlist (``netlist/``)
+     - Final Verilog netlist of each level after scan stitching and ECOs, and one file
+       (``jessamine_pbuf_hier.v``) that holds the top with ``u_sw`` as a hierarchy, both modules together
    * - UPF
      - Power intent with PD_TOP on VDD and PD_SW (``u_sw``) on VDD_SW, the isolation mapped onto the
        ``pbuf_clamp`` instances, and no level shifters
-   * - Liberty
-     - One timing abstract for each mode (func, func_swoff, scan_shift) at each of SS, TT and FF
-   * - SDC
+   * - Liberty (``lib/jessamine_pbuf_MODE_CORNER.lib``)
+     - One timing abstract for each mode (func, func_swoff, scan_shift) at each of SS, TT and FF, each
+       written in a session of its own
+   * - SDC (``sdc/LEVEL.MODE.CORNER.sdc``)
      - Constraints of each mode at each corner that stand alone, for the top and for ``u_sw``. The port
-       budgets are resolved for the final clock tree, and a comment in each file gives the clock latency
-       that it assumes.
-   * - SPEF
+       budgets are resolved for the final clock tree as fixed delays, and a comment in each file gives
+       the clock latency that it assumes.
+   * - SPEF (``spef/LEVEL_CORNER.spef``)
      - Parasitics of both levels for each corner, each file from its own extraction. The kit has one set
        of extraction rules, so the files of one level hold the same values at every corner.
-   * - Pin order
-     - Every pin with its edge, its position along the edge and its layer
+   * - Pin order (``jessamine_pbuf.pins.txt``)
+     - Every signal pin with its edge, its position along the edge and its layer
 
 The abstracts refer every arc to the ``clk`` or ``pclk`` pin, so the clock latency inside the slice is
-part of each setup, hold and output figure. If you time the chip flat instead, read both netlists, link
+part of each setup, hold and output figure. They hold nominal delays, so you must apply the 5% early and
+late derates to them as to the rest of the chip; without them an output shows up to 36 ps too much
+slack. The resets (``rst_n``, ``presetn``) are bounded with the clock latency left out, which an
+abstract cannot state, so take their budgets from the full netlist and the constraints. If you time the chip flat instead, read both netlists, link
 the top over ``u_sw`` and read each level's SPEF, the partition's under ``u_sw``. The project's flat timing
 check (``checks/flat_design.tcl``) loads the slice in this way.
 
