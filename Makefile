@@ -121,7 +121,8 @@ early-jessamine_pbuf: $(SYNTH_DIR)/jessamine_pbuf.v
 
 # Whole sign-off, the partition first, then the project's own checks
 # Both levels are rebuilt to GDS first, since the command builds nothing itself.
-# A release run passes SIGNOFF_FLAGS="--release --record".
+# A release first records the figures (SIGNOFF_FLAGS=--record), commits runs/signoff.csv and then runs
+# again with SIGNOFF_FLAGS=--release, since a release compares its figures with the committed record.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
