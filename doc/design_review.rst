@@ -8,7 +8,7 @@ made to the plan during the first layout and synthesis were reviewed the same wa
 only the requirements, the plan and the list of changes; those rows are marked R3. The changes of the
 closure work (clock structure, SRAM clock schedule, input hold and the benches' SRAM checks) were reviewed
 in the same way, and those rows are marked R4. The last column names the test or run that covers the
-row. Every one of them passes on the released design (sign-off run RELEASE_RUN and the project's checks on
+row. Every one of them passes on the released design (release run ``release_1`` and the project's checks on
 the same final netlists, recorded in ``runs/``).
 
 .. list-table::

@@ -24,3 +24,5 @@ signoff_3_sw,pbuf_sw,signoff,26.5,0.0,12.1,0,0,6762,8451,signoff_first_pass.rst
 signoff_3_top,jessamine_pbuf,signoff,55.8,0.0,11.7,0,0,,52014,signoff_first_pass.rst
 signoff_4_sw,pbuf_sw,signoff,20.3,0.0,7.8,0,0,1068,8042,closure.rst
 signoff_4_top,jessamine_pbuf,signoff,60.9,0.0,7.6,0,0,7033,50593,closure.rst
+release_1_sw,pbuf_sw,signoff,20.3,0.0,7.8,0,0,1068,8042,release_1.rst
+release_1_top,jessamine_pbuf,signoff,60.9,0.0,7.6,0,0,7033,50593,release_1.rst
