@@ -5,7 +5,8 @@ The hand-off views were written from the final layouts of commit ceac13b, which 
 ``signoff_4``, and each was read back in the tool that chip integration would use. You write them with
 ``make handoff-views`` and read them back with ``make -j4 handoff-check``. ``make -j4
 handoff-check-broken`` runs every read-back once more on a broken copy of its view, where it must fail.
-All the read-backs passed, and each failed on its broken view. The SRAMs have typical timing views only,
+All the read-backs passed, and each failed on its broken view. They passed again, and failed again on
+the broken views, in the clean checkout of release 1.0 (run ``release_1``, byte-identical layouts). The SRAMs have typical timing views only,
 so every figure below that passes through a macro is an estimate.
 
 The views
