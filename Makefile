@@ -78,6 +78,9 @@ synth: $(SYNTH_DIR)/pbuf_sw.v $(SYNTH_DIR)/jessamine_pbuf.v
 -include flow/closure.mk
 -include checks/clock_latency.mk
 
+# Functional ECO on release 1.0
+-include eco/eco.mk
+
 LEVELS := pbuf_sw jessamine_pbuf
 
 # Sign-off bench on the sources
@@ -133,11 +136,17 @@ signoff: handoff-views pictures
 
 # Continuous integration
 CI_FUNCTION := lock,design,bench,coverage,mutants
-CI_STEPS := $(addprefix ci-function-,$(LEVELS)) synth views-pbuf_sw place-jessamine_pbuf check-placed-jessamine_pbuf \
-  equiv-jessamine_pbuf $(addprefix early-,$(LEVELS)) layout-ci
+ECO_CONFIGS := pbuf_sw_eco1 jessamine_pbuf_eco1
+CI_STEPS := $(addprefix ci-function-,$(LEVELS)) eco1-sources eco1-bench-release $(addprefix ci-function-,$(ECO_CONFIGS)) \
+  synth views-pbuf_sw place-jessamine_pbuf check-placed-jessamine_pbuf equiv-jessamine_pbuf $(addprefix early-,$(LEVELS)) \
+  layout-ci
 
-.PHONY: ci $(addprefix ci-function-,$(LEVELS))
+.PHONY: ci $(addprefix ci-function-,$(LEVELS) $(ECO_CONFIGS))
 $(addprefix ci-function-,$(LEVELS)): ci-function-%:
+	$(SIGNOFF) run signoff/$*.toml --only $(CI_FUNCTION)
+
+# The ECO's configurations judge the patched copy of the sources
+$(addprefix ci-function-,$(ECO_CONFIGS)): ci-function-%: eco1-sources
 	$(SIGNOFF) run signoff/$*.toml --only $(CI_FUNCTION)
 
 ci:
