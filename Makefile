@@ -122,14 +122,23 @@ early-pbuf_sw: $(SYNTH_DIR)/pbuf_sw.v
 early-jessamine_pbuf: $(SYNTH_DIR)/jessamine_pbuf.v
 	$(SIGNOFF) run signoff/jessamine_pbuf.toml --early $(or $(wildcard $(BUILD)/layout/jessamine_pbuf/placed.def),$<)
 
-# Whole sign-off, the partition first, then the project's own checks
-# Both levels are rebuilt to GDS first, since the command builds nothing itself.
+# Whole sign-off of release 1.1: release 1.0 rebuilt, then ECO 1 on its top
+# Both levels are rebuilt to GDS first, since the command builds nothing itself. The partition is release 1.0's
+# layout under its release 1.1 configuration, and the hand-off views come from the ECO's top.
 # A release first records the figures (SIGNOFF_FLAGS=--record), commits runs/signoff.csv and then runs
 # again with SIGNOFF_FLAGS=--release, since a release compares its figures with the committed record.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff
-signoff: handoff-views pictures
+.PHONY: signoff signoff-release-1.0
+signoff: eco1 handoff-views pictures eco1-pictures eco1-partition-digest eco1-bench-release
+	$(SIGNOFF) run signoff/pbuf_sw_eco1.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/jessamine_pbuf_eco1.toml $(SIGNOFF_FLAGS)
+	$(MAKE) --no-print-directory eco1-checks
+	$(MAKE) --no-print-directory -j4 handoff-check
+
+# Release 1.0 alone, as it was signed off
+signoff-release-1.0:
+	$(MAKE) --no-print-directory handoff-views pictures HANDOFF_TOP_DIR=$(LAYOUT_DIR)/jessamine_pbuf
 	$(SIGNOFF) run signoff/pbuf_sw.toml $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/jessamine_pbuf.toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks

@@ -158,3 +158,45 @@ $(ECO1)/equiv/proved: $(STAMP_DIR)/eco1_equiv.sum
 
 .PHONY: eco1-equiv
 eco1-equiv: $(ECO1)/equiv/proved
+
+# Abstract and pin order of the ECO's top, for hand-off
+$(ECO1_LAYOUT)/jessamine_pbuf.lef: $(ECO1_LAYOUT)/final.def flow/abstract.tcl $(FLOW_COMMON)
+	$(call run_eco_stage,flow/abstract.tcl,abstract,STAGE=final)
+
+# Pictures of the ECO's top: the whole die, and the changed cell's window without the layers above M3
+ECO1_CLOSEUP_AREA := 12 86.5 22 92.5
+
+$(ECO1_LAYOUT)/final.png: $(ECO1_LAYOUT)/final.def flow/picture.tcl
+	LEVEL=jessamine_pbuf BUILD_DIR=$(ECO1_LAYOUT) DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=1000 \
+	  BLOCK_LEFS="$(jessamine_pbuf_BLOCK_LEFS)" QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
+
+$(ECO1_LAYOUT)/closeup.png: $(ECO1_LAYOUT)/final.def flow/picture.tcl
+	LEVEL=jessamine_pbuf BUILD_DIR=$(ECO1_LAYOUT) DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=900 \
+	  IMAGE_AREA="$(ECO1_CLOSEUP_AREA)" IMAGE_LAYERS_OFF="M4 M5 M6 M7 M8 M9 V4 V5 V6 V7 V8" \
+	  BLOCK_LEFS="$(jessamine_pbuf_BLOCK_LEFS)" QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
+
+doc/layout_jessamine_pbuf_eco1.png: $(ECO1_LAYOUT)/final.png
+	convert $< -colors 32 -strip $@
+
+runs/eco1_closeup.png: $(ECO1_LAYOUT)/closeup.png
+	convert $< -colors 32 -strip $@
+
+.PHONY: eco1-pictures
+eco1-pictures: doc/layout_jessamine_pbuf_eco1.png runs/eco1_closeup.png
+
+# Checks of the project's own on the ECO's layout, with the partition's release 1.1 sign-off
+ECO1_CHECK_SETTINGS = CHECK_DIR=$(BUILD)/checks_eco1 CHECK_TOP_NETLIST=$(ECO1_LAYOUT)/final.v \
+  CHECK_SCAN_TOP_NETLIST=$(ECO1_LAYOUT)/final.v CHECK_FLAT_TOP_NETLIST=$(ECO1_LAYOUT)/final.v \
+  CHECK_TOP_DEF=$(ECO1_LAYOUT)/final.def CHECK_TOP_SPEF=$(BUILD)/signoff/jessamine_pbuf_eco1/parasitics/%.spef \
+  CHECK_TOP_REPORT=$(BUILD)/signoff/jessamine_pbuf_eco1/report.json \
+  CHECK_SW_SPEF=$(BUILD)/signoff/pbuf_sw_eco1/parasitics/%.spef CHECK_SW_REPORT=$(BUILD)/signoff/pbuf_sw_eco1/report.json
+
+.PHONY: eco1-checks
+eco1-checks:
+	$(MAKE) --no-print-directory checks $(ECO1_CHECK_SETTINGS)
+
+# The partition is release 1.0's: its final DEF keeps the digest recorded for that release. The GDS is written
+# from it, with a date in its header.
+.PHONY: eco1-partition-digest
+eco1-partition-digest: $(LAYOUT_DIR)/pbuf_sw/final.def
+	sha256sum -c eco/eco1/pbuf_sw.sha256

@@ -1,6 +1,11 @@
 # Hand-off views
 
 HANDOFF_DIR := $(BUILD)/handoff
+
+# The top's views come from the layout of ECO 1 on release 1.0. Give HANDOFF_TOP_DIR=build/layout/jessamine_pbuf
+# for the views of release 1.0.
+HANDOFF_TOP_DIR ?= $(BUILD)/eco1/layout
+level_dir = $(if $(filter jessamine_pbuf,$(1)),$(HANDOFF_TOP_DIR),$(LAYOUT_DIR)/$(1))
 HANDOFF_CORNERS := SS TT FF
 jessamine_pbuf_HANDOFF_MODES := func func_swoff scan_shift
 pbuf_sw_HANDOFF_MODES := func scan_shift
@@ -11,20 +16,20 @@ HANDOFF_LEVELS := pbuf_sw jessamine_pbuf
 # mode's in every abstract, so these sessions set their constraints themselves.
 # 1: level, 2: script, 3: log name, 4: further settings
 define handoff_session
-@mkdir -p $(LAYOUT_DIR)/$(1)/handoff
-LEVEL=$(1) BUILD_DIR=$(LAYOUT_DIR)/$(1) THREADS=$(LAYOUT_THREADS) STAGE=final \
+@mkdir -p $(call level_dir,$(1))/handoff
+LEVEL=$(1) BUILD_DIR=$(call level_dir,$(1)) THREADS=$(LAYOUT_THREADS) STAGE=final \
   BLOCK_LEFS="$($(1)_BLOCK_LEFS)" BLOCK_LIBS="$($(1)_BLOCK_LIBS)" $(4) \
-  $(LAYOUT) $(2) 2>&1 | tee $(LAYOUT_DIR)/$(1)/handoff/$(3).log
+  $(LAYOUT) $(2) 2>&1 | tee $(call level_dir,$(1))/handoff/$(3).log
 endef
 
 # Timing abstracts of the top, one for each mode and corner, each in a session of its own
 # This file is an input too, since it sets each session's constraints.
-$(STAMP_DIR)/abstract_views_jessamine_pbuf.sum: FORCE | $(LAYOUT_DIR)/jessamine_pbuf/final.def
-	$(call write_stamp,$(LAYOUT_DIR)/jessamine_pbuf/final.def $(wildcard constraints/jessamine_pbuf.*.sdc) \
+$(STAMP_DIR)/abstract_views_$(subst /,_,$(HANDOFF_TOP_DIR)).sum: FORCE | $(HANDOFF_TOP_DIR)/final.def
+	$(call write_stamp,$(HANDOFF_TOP_DIR)/final.def $(wildcard constraints/jessamine_pbuf.*.sdc) \
 	  constraints/pbuf_environment.sdc $(FLOW_COMMON) flow/views.tcl flow/handoff.mk $(jessamine_pbuf_BLOCK_LIBS))
 
 define top_view
-$(LAYOUT_DIR)/jessamine_pbuf/views/jessamine_pbuf_$(1)_$(2).lib: $(STAMP_DIR)/abstract_views_jessamine_pbuf.sum \
+$(HANDOFF_TOP_DIR)/views/jessamine_pbuf_$(1)_$(2).lib: $(STAMP_DIR)/abstract_views_$(subst /,_,$(HANDOFF_TOP_DIR)).sum \
   | $(subst _SS.lib,_$(2).lib,$(jessamine_pbuf_BLOCK_LIBS))
 	$$(call handoff_session,jessamine_pbuf,flow/views.tcl,views_$(1)_$(2),CORNER=$(2) \
 	  VIEW_NAME=jessamine_pbuf_$(1)_$(2) SDC_FILE=constraints/jessamine_pbuf.$(1).sdc)
@@ -33,11 +38,11 @@ $(foreach mode,$(jessamine_pbuf_HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNER
   $(eval $(call top_view,$(mode),$(corner)))))
 
 TOP_VIEWS := $(foreach mode,$(jessamine_pbuf_HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS), \
-  $(LAYOUT_DIR)/jessamine_pbuf/views/jessamine_pbuf_$(mode)_$(corner).lib))
+  $(HANDOFF_TOP_DIR)/views/jessamine_pbuf_$(mode)_$(corner).lib))
 
 # Parasitics of each level and corner, each from an extraction of its own
 define handoff_spef
-$(LAYOUT_DIR)/$(1)/handoff/$(1)_$(2).spef: $(LAYOUT_DIR)/$(1)/final.def flow/handoff/spef.tcl $(FLOW_COMMON)
+$(call level_dir,$(1))/handoff/$(1)_$(2).spef: $(call level_dir,$(1))/final.def flow/handoff/spef.tcl $(FLOW_COMMON)
 	$$(call handoff_session,$(1),flow/handoff/spef.tcl,spef_$(2),CORNER=$(2) SPEF_FILE=$$@)
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_spef,$(level),$(corner)))))
@@ -46,36 +51,36 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(c
 # The port budgets of the constraints count from the sign-off command's mean clock arrival, which integration
 # does not have, so each corner's tree resolves them to fixed delays.
 define handoff_sdc
-$(LAYOUT_DIR)/$(1)/handoff/$(1).$(2).$(3).sdc: $(LAYOUT_DIR)/$(1)/final.def $(LAYOUT_DIR)/$(1)/handoff/$(1)_$(3).spef \
+$(call level_dir,$(1))/handoff/$(1).$(2).$(3).sdc: $(call level_dir,$(1))/final.def $(call level_dir,$(1))/handoff/$(1)_$(3).spef \
   $(wildcard constraints/*.sdc) flow/handoff/sdc.tcl $(FLOW_COMMON) $(subst _SS.lib,_$(3).lib,$($(1)_BLOCK_LIBS))
 	$$(call handoff_session,$(1),flow/handoff/sdc.tcl,sdc_$(2)_$(3),CORNER=$(3) MODE=$(2) \
-	  SDC_FILE=constraints/$(1).$(2).sdc SPEF_FILE=$(LAYOUT_DIR)/$(1)/handoff/$(1)_$(3).spef OUTPUT_FILE=$$@)
+	  SDC_FILE=constraints/$(1).$(2).sdc SPEF_FILE=$(call level_dir,$(1))/handoff/$(1)_$(3).spef OUTPUT_FILE=$$@)
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$($(level)_HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))
 
 # Pin order from the final layout
-$(LAYOUT_DIR)/jessamine_pbuf/jessamine_pbuf.pins.txt: $(LAYOUT_DIR)/jessamine_pbuf/final.def flow/pin_order.tcl
-	$(call run_stage,jessamine_pbuf,flow/pin_order.tcl,pin_order,STAGE=final)
+$(HANDOFF_TOP_DIR)/jessamine_pbuf.pins.txt: $(HANDOFF_TOP_DIR)/final.def flow/pin_order.tcl
+	$(call handoff_session,jessamine_pbuf,flow/pin_order.tcl,pin_order)
 
 # Collect the views
 # The folder is laid anew each time, so that it holds exactly the views of the current layouts.
 HANDOFF_SPEFS := $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(LAYOUT_DIR)/$(level)/handoff/$(level)_$(corner).spef))
+  $(call level_dir,$(level))/handoff/$(level)_$(corner).spef))
 HANDOFF_SDCS := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$($(level)_HANDOFF_MODES),\
-  $(foreach corner,$(HANDOFF_CORNERS),$(LAYOUT_DIR)/$(level)/handoff/$(level).$(mode).$(corner).sdc)))
+  $(foreach corner,$(HANDOFF_CORNERS),$(call level_dir,$(level))/handoff/$(level).$(mode).$(corner).sdc)))
 
 .PHONY: handoff-views
-handoff-views: handoff $(TOP_VIEWS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(LAYOUT_DIR)/jessamine_pbuf/jessamine_pbuf.pins.txt
+handoff-views: handoff $(HANDOFF_TOP_DIR)/final.gds $(HANDOFF_TOP_DIR)/jessamine_pbuf.lef $(TOP_VIEWS) $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_TOP_DIR)/jessamine_pbuf.pins.txt
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/netlist $(HANDOFF_DIR)/spef $(HANDOFF_DIR)/sdc $(HANDOFF_DIR)/lib
-	cp $(LAYOUT_DIR)/jessamine_pbuf/final.gds $(HANDOFF_DIR)/jessamine_pbuf.gds
-	cp $(LAYOUT_DIR)/jessamine_pbuf/jessamine_pbuf.lef $(HANDOFF_DIR)/jessamine_pbuf.lef
+	cp $(HANDOFF_TOP_DIR)/final.gds $(HANDOFF_DIR)/jessamine_pbuf.gds
+	cp $(HANDOFF_TOP_DIR)/jessamine_pbuf.lef $(HANDOFF_DIR)/jessamine_pbuf.lef
 	cp upf/jessamine_pbuf.upf $(HANDOFF_DIR)/
-	cp $(LAYOUT_DIR)/jessamine_pbuf/jessamine_pbuf.pins.txt $(HANDOFF_DIR)/
-	cp $(LAYOUT_DIR)/jessamine_pbuf/final.v $(HANDOFF_DIR)/netlist/jessamine_pbuf.v
+	cp $(HANDOFF_TOP_DIR)/jessamine_pbuf.pins.txt $(HANDOFF_DIR)/
+	cp $(HANDOFF_TOP_DIR)/final.v $(HANDOFF_DIR)/netlist/jessamine_pbuf.v
 	cp $(LAYOUT_DIR)/pbuf_sw/final.v $(HANDOFF_DIR)/netlist/pbuf_sw.v
-	cat $(LAYOUT_DIR)/pbuf_sw/final.v $(LAYOUT_DIR)/jessamine_pbuf/final.v > $(HANDOFF_DIR)/netlist/jessamine_pbuf_hier.v
+	cat $(LAYOUT_DIR)/pbuf_sw/final.v $(HANDOFF_TOP_DIR)/final.v > $(HANDOFF_DIR)/netlist/jessamine_pbuf_hier.v
 	cp $(HANDOFF_SPEFS) $(HANDOFF_DIR)/spef/
 	cp $(HANDOFF_SDCS) $(HANDOFF_DIR)/sdc/
 	cp $(TOP_VIEWS) $(HANDOFF_DIR)/lib/

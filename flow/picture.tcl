@@ -16,9 +16,18 @@ foreach lef [split [expr {[info exists ::env(BLOCK_LEFS)] ? $::env(BLOCK_LEFS) :
 read_def $::env(DEF_FILE)
 
 # Draw it without the grid
-set die [[ord::get_db_block] getDieArea]
-set resolution [expr {[$die dx] / 1000.0 / $::env(IMAGE_WIDTH)}]
-save_image -resolution $resolution \
+# IMAGE_AREA, in microns, draws only that window, and IMAGE_LAYERS_OFF leaves those layers out.
+set area_option {}
+if {[info exists ::env(IMAGE_AREA)] && $::env(IMAGE_AREA) ne ""} {
+  set area_option [list -area $::env(IMAGE_AREA)]
+}
+set layer_options {}
+if {[info exists ::env(IMAGE_LAYERS_OFF)]} {
+  foreach layer $::env(IMAGE_LAYERS_OFF) {
+    lappend layer_options -display_option [list Layers/$layer false]
+  }
+}
+save_image -width $::env(IMAGE_WIDTH) {*}$area_option \
   -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
+  -display_option {Nets/Ground false} {*}$layer_options \
   $::env(IMAGE_FILE)
