@@ -16,6 +16,23 @@ jessamine_pbuf,setup_slack_ns,0.060926
 jessamine_pbuf,synth_cells,34221
 jessamine_pbuf,timed_endpoints,56240
 jessamine_pbuf,wire_length_um,506018
+jessamine_pbuf_eco1,bench_lines_per_cycle,3.456
+jessamine_pbuf_eco1,bench_read_latency_cycles,6
+jessamine_pbuf_eco1,bench_write_lines_per_cycle,3.044
+jessamine_pbuf_eco1,cell_area_um2,7033.41
+jessamine_pbuf_eco1,core_area_um2,38061.5
+jessamine_pbuf_eco1,die_area_um2,40144.9
+jessamine_pbuf_eco1,die_aspect,1.6
+jessamine_pbuf_eco1,excepted_endpoints,2178
+jessamine_pbuf_eco1,exceptions,19
+jessamine_pbuf_eco1,hold_slack_ns,0.0076
+jessamine_pbuf_eco1,max_delays_ns,1
+jessamine_pbuf_eco1,period_ns,1
+jessamine_pbuf_eco1,power_mw,83.7469
+jessamine_pbuf_eco1,setup_slack_ns,0.060926
+jessamine_pbuf_eco1,synth_cells,34302
+jessamine_pbuf_eco1,timed_endpoints,56240
+jessamine_pbuf_eco1,wire_length_um,506027
 pbuf_sw,bench_lines_per_cycle,3.456
 pbuf_sw,bench_read_latency_cycles,6
 pbuf_sw,bench_write_lines_per_cycle,3.044
@@ -31,3 +48,15 @@ pbuf_sw,setup_slack_ns,0.02028
 pbuf_sw,synth_cells,5549
 pbuf_sw,timed_endpoints,6596
 pbuf_sw,wire_length_um,191674
+pbuf_sw_eco1,cell_area_um2,1068.15
+pbuf_sw_eco1,core_area_um2,9782.45
+pbuf_sw_eco1,die_area_um2,9861.91
+pbuf_sw_eco1,excepted_endpoints,0
+pbuf_sw_eco1,exceptions,4
+pbuf_sw_eco1,hold_slack_ns,0.007818
+pbuf_sw_eco1,period_ns,1
+pbuf_sw_eco1,power_mw,28.4613
+pbuf_sw_eco1,setup_slack_ns,0.02028
+pbuf_sw_eco1,synth_cells,5549
+pbuf_sw_eco1,timed_endpoints,6596
+pbuf_sw_eco1,wire_length_um,191674
