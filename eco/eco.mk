@@ -163,17 +163,20 @@ eco1-equiv: $(ECO1)/equiv/proved
 $(ECO1_LAYOUT)/jessamine_pbuf.lef: $(ECO1_LAYOUT)/final.def flow/abstract.tcl $(FLOW_COMMON)
 	$(call run_eco_stage,flow/abstract.tcl,abstract,STAGE=final)
 
-# Pictures of the ECO's top: the whole die, and the changed cell's window without the layers above M3
-ECO1_CLOSEUP_AREA := 12 86.5 22 92.5
+# Pictures of the ECO's top: the whole die, and a window round the new cells without the layers above M3,
+# with each new cell boxed
+ECO1_CLOSEUP_AREA := 14 87.5 20 91.5
+ECO1_CELL_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 $(ECO1_LAYOUT)/final.png: $(ECO1_LAYOUT)/final.def flow/picture.tcl
 	LEVEL=jessamine_pbuf BUILD_DIR=$(ECO1_LAYOUT) DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=1000 \
 	  BLOCK_LEFS="$(jessamine_pbuf_BLOCK_LEFS)" QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 
-$(ECO1_LAYOUT)/closeup.png: $(ECO1_LAYOUT)/final.def flow/picture.tcl
-	LEVEL=jessamine_pbuf BUILD_DIR=$(ECO1_LAYOUT) DEF_FILE=$< IMAGE_FILE=$@ IMAGE_WIDTH=900 \
+$(ECO1_LAYOUT)/closeup.png: $(ECO1_LAYOUT)/final.def flow/picture.tcl flow/eco/mark_cells.py
+	LEVEL=jessamine_pbuf BUILD_DIR=$(ECO1_LAYOUT) DEF_FILE=$< IMAGE_FILE=$(ECO1_LAYOUT)/window.png IMAGE_WIDTH=900 \
 	  IMAGE_AREA="$(ECO1_CLOSEUP_AREA)" IMAGE_LAYERS_OFF="M4 M5 M6 M7 M8 M9 V4 V5 V6 V7 V8" \
 	  BLOCK_LEFS="$(jessamine_pbuf_BLOCK_LEFS)" QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
+	python3 flow/eco/mark_cells.py $< eco1_ "$(ECO1_CLOSEUP_AREA)" $(ECO1_LAYOUT)/window.png $@ $(ECO1_CELL_LEFS)
 
 doc/layout_jessamine_pbuf_eco1.png: $(ECO1_LAYOUT)/final.png
 	convert $< -colors 32 -strip $@
