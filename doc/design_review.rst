@@ -7,9 +7,12 @@ cases was found later by reading the plan and the requirements; those rows are m
 made to the plan during the first layout and synthesis were reviewed the same way, by a reader who had
 only the requirements, the plan and the list of changes; those rows are marked R3. The changes of the
 closure work (clock structure, SRAM clock schedule, input hold and the benches' SRAM checks) were reviewed
-in the same way, and those rows are marked R4. The last column names the test or run that covers the
-row. Every one of them passes on the released design (release run ``release_1`` and the project's checks on
-the same final netlists, recorded in ``runs/``).
+in the same way, and those rows are marked R4. ECO 1 of release 1.1 moves the reset of the APB handshake's
+acknowledge from ``rst_n`` to the APB side's reset. It was reviewed from its description, by a reader who
+had only the requirements, the plan and that description, before the patch was committed. Those rows are
+marked R5, and each of them passes on the ECO's layout (run ``release_1_1``). The last column names the test or run that covers the
+row. Every one of them passes on the released design (release runs ``release_1`` and ``release_1_1`` and the
+project's checks on the same final netlists, recorded in ``runs/``).
 
 .. list-table::
    :header-rows: 1
@@ -217,3 +220,41 @@ the same final netlists, recorded in ``runs/``).
      - low
      - The specification now states both at the boundary of u_sw.
      - Bench ``pbuf_sw_tb`` (seeds 1 to 3).
+   * - R5.1
+     - The acknowledge can hold through a core reset only if neither synchronizer of the handshake (the
+       request's, and the one that follows the APB reset) is cleared by ``rst_n``. If one were, the
+       acknowledge would still fall during the reset and a write would be applied twice, as in release 1.0.
+     - high
+     - None needed in the logic. Both are two-stage synchronizers without reset, and the interface
+       document now says that the acknowledge and both synchronizers take no core reset.
+     - Bench run ``resets`` (seeds 1 and 2): ``rst_n`` at every ``clk`` offset of APB reads and writes, at 8
+       cycles and at random lengths up to 64. It fails on the release 1.0 RTL
+       (``make eco1-bench-release``) and passes on the patched copy.
+   * - R5.2
+     - A write that was served before a long core reset is acknowledged while the register file is still in
+       reset, and the reset then clears what it wrote. The plan's rule that no port answers while its logic
+       is in reset no longer holds for this one case.
+     - medium
+     - The interface document states the case. Such an access completes during the reset, a write has
+       taken effect once before it, and an access not yet served waits and is applied once after it.
+     - Bench run ``resets``: at offsets after the serve, with resets of up to 64 cycles, a read must return
+       the answer from before the reset and a written register must read its reset value afterwards.
+   * - R5.3
+     - ``rst_n`` no longer clears the acknowledge. If the ``clk`` side starts in an unknown state while
+       ``presetn`` is released before ``clk`` runs, the acknowledge stays unknown through a core reset.
+     - medium
+     - ``presetn`` alone sets up the handshake. The interface document and the integration notes require
+       it asserted while ``clk`` runs for at least three cycles, and the specification's reset table shows
+       that its minimum length covers this.
+     - Four-state reset check (``checks/reset_x``) on the ECO's netlist, from unknown with both resets at
+       their minimum lengths and both clocks running. A power-on with ``clk`` starting late is not
+       simulated.
+   * - R5.4
+     - The bound on ``pready`` was stated from an edge that could be read one ``pclk`` edge early, and its
+       derivation counted the serve and the acknowledge as two ``clk`` edges.
+     - low
+     - The bound counts from the ``pclk`` edge that first samples ``psel`` and ``penable`` high and from the
+       sixth ``clk`` edge after ``rst_n`` rises (release after the fourth or fifth edge, serve and
+       acknowledge on the next).
+     - Bench run ``resets``: the latest ``pready`` edge is checked at every offset, at random ``pclk``
+       phases.

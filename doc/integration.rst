@@ -10,12 +10,16 @@ design in the jessamine-pbuf specification.
 
 The figures in these notes come from the layouts built at commit ceac13b and from sign-off run
 ``signoff_4`` on them (see ``runs/``). Each table names the run or the command that made it, and you get
-the current figures by running that command on a new layout.
+the current figures by running that command on a new layout. Release 1.1 is release 1.0 with ECO 1, which
+changes one gate of the top's APB register file (``runs/eco1.rst``). Its worst setup and hold slack in every
+mode and corner, its ports, pins and clock tree are those of release 1.0, so the tables below hold for it.
+Run ``release_1_1`` gives its own figures.
 
 Hand-off views
 --------------
 
-You build the views with ``make handoff-views``. It takes them from the final layouts of both levels,
+You build the views with ``make handoff-views``. It takes them from the final layouts of both levels, the
+top's from ECO 1 (``HANDOFF_TOP_DIR=build/layout/jessamine_pbuf`` gives release 1.0's),
 writes them to ``build/handoff/`` and lists each file with its checksum in ``SHA256SUMS``. ``make
 handoff-check`` reads each view back in KLayout and the timer, and compares the port timing of each
 abstract with that of the full netlist at the same corner (``runs/handoff_views.rst``).
@@ -416,9 +420,10 @@ both together.
 
 A core reset alone (``rst_n``) clears the ports, caches, allocator and registers, and it power-cycles
 VDD_SW through the handshake, so the upper banks lose their contents. An APB reset alone (``presetn``)
-resets only the APB slave. What a reset of one domain does to a transfer in flight, and the one known
-weakness of a core reset during an APB access, are given in the interface document (section A reset
-during a transfer between clocks). The domain reset of ``u_sw`` is made inside the slice by the power
+resets only the APB slave. What a reset of one domain does to a transfer in flight is given in the
+interface document (section A reset during a transfer between clocks). Assert ``presetn`` while ``clk``
+runs for at least three cycles at power-on, since that reset alone sets up the APB handshake. Release 1.0
+served an APB access twice if ``rst_n`` fell between its acknowledge and its answer; release 1.1 does not. The domain reset of ``u_sw`` is made inside the slice by the power
 sequencer and has no pin.
 
 Scan and test mode

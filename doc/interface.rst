@@ -502,7 +502,9 @@ open while ``sw_pwr_ack`` is high.
 Resets at the ports
 -------------------
 
-No port accepts a transfer while the logic behind it is in reset.
+No port accepts a transfer while the logic behind it is in reset. The one exception is an APB access that
+the register file served before a core reset reached it, which can complete during that reset (section A
+reset during a transfer between clocks).
 
 - ``rst_n`` reaches the logic 2 rising edges of ``clk`` after it falls, so the outputs take their reset
   values after the third edge, and it releases the logic 4 edges after it rises. From then on all ``req_ready`` and ``rsp_valid`` outputs are low until the page table has
@@ -604,13 +606,26 @@ the handshake ends, and the ``clk`` side applies a write in one cycle.
   assertion of ``presetn`` races the two synchronizers, so for such a request the order is free: the write
   is applied or dropped, and no response is given either way. After the release, the APB side waits
   for the ``clk`` side to end the handshake before it accepts a new access.
-- ``rst_n`` alone resets the ``clk`` side, which drops its acknowledge. A request that is still raised is
-  served once the reset has ended, and ``pready`` stays low in the meantime.
+- ``rst_n`` alone resets the ``clk`` side but not the handshake. The acknowledge and both synchronizers of
+  the handshake take no core reset, and the acknowledge is cleared only by the APB side's reset, so an
+  access in progress ends exactly once, whichever ``pclk`` or ``clk`` cycle the reset falls in:
 
-This design has one known weakness. If ``rst_n`` asserts after the ``clk`` side has acknowledged an
-access but before the APB side has taken the answer, the request is still raised and is served again
-after the reset, which rewrites the held answer. If that rewrite falls in the ``pclk`` cycle in which the
-APB side captures the answer, ``prdata`` can mix bits of the old and the new answer. A write can be applied
-twice, once before and once after the reset. No cheap fix keeps the rule that a request still raised is
-served after the reset. Software that resets the core while an APB access is in progress must repeat a
-read and must check a write after the reset.
+  - If the register file served the access before the reset reached it, the access is over on the
+    ``clk`` side. A write has taken effect, and the reset may then clear the register that it wrote. A
+    read returns the answer taken before the reset, all 32 bits of it. ``pready`` can then rise while the
+    register file is still in reset.
+  - Otherwise the request waits through the reset and is served once after it, against the registers'
+    reset values.
+
+  Counted from the ``pclk`` edge at which ``psel`` and ``penable`` are first sampled high, ``pready`` rises
+  at or before the fourth ``pclk`` edge. After a core reset it rises at or before the fourth ``pclk`` edge
+  after the sixth ``clk`` edge that follows the rise of ``rst_n``, if that is later. The next access is
+  served as usual. ``pslverr`` is not used for a reset.
+
+The handshake is set up by ``presetn`` alone. At power-on, and whenever the ``clk`` side may hold an
+unknown state, ``presetn`` must be asserted while ``clk`` runs for at least three cycles. The register file
+clears its acknowledge on the third ``clk`` edge after ``presetn`` falls.
+
+Release 1.0 cleared the acknowledge with ``rst_n``. A request that was still raised after a core reset was
+then served a second time, which could apply a write twice and mix the bits of two answers in ``prdata``.
+Release 1.1 removes that case with the rule above.

@@ -333,7 +333,9 @@ it 4 edges after the pin rises. The synchronizer flip-flops are left out of the 
      - ``pclk``
      - 4 ``pclk`` cycles
      - 2 edges through the synchronizer and one edge in reset, with one cycle of margin. The APB side need
-       not wait for the ``clk`` side, because after the release it waits for the acknowledge to fall.
+       not wait for the ``clk`` side, because after the release it waits for the acknowledge to fall. The
+       ``clk`` side clears the handshake's acknowledge 3 ``clk`` edges after ``presetn`` falls, which 4
+       ``pclk`` cycles cover as long as ``clk`` runs.
    * - domain reset
      - ``clk`` in ``pbuf_sw``
      - 8 ``clk`` cycles
@@ -347,9 +349,10 @@ A reset of one domain alone has these effects.
    translation caches, queues, free queue, quarantine and arbiters are cleared, the page table is cleared
    (rule 0) and all pages are free again. The counters are zeroed and CTRL returns to POWER set and
    ISOLATE clear. The power sequencer restarts in DOWN, so VDD_SW is power-cycled. The lower banks keep
-   their contents, but no mapping to them remains. The APB side is not reset. An APB access that is still
-   raised is served after the reset, with the weakness given in the interface document (section A reset
-   during a transfer between clocks).
+   their contents, but no mapping to them remains. The APB side is not reset. An APB access in progress ends exactly once: if the
+   register file served it before the reset, its answer stands, and otherwise it is served after the reset.
+   The interface document gives the rule and the bound on ``pready`` (section A reset during a transfer
+   between clocks).
 
 ``presetn`` alone
    Only the APB slave is reset. An access on the APB side is abandoned. An access that the ``clk`` side

@@ -95,7 +95,7 @@ were:
 So the input fan-out was the main cause: each engine request bit reaches the six queue entries of its
 port with a minimum input delay of 0, and each entry was repaired on its own. Two more causes showed in
 the buffers' loads. The bank input registers feed the SRAM data pins, whose 50 ps hold the SRAM clocks
-were not early enough to cover, and laypnr's hold repair also pads ends that already meet its margin:
+were not early enough to cover, and the layout's hold repair also pads ends that already meet its margin:
 on one routed top, 282 ends under 10 ps took 1,430 buffers.
 
 Each cause got its fix:
