@@ -31,18 +31,20 @@ $(ECO1_SOURCES)/applied: $(STAMP_DIR)/eco1_sources.sum
 	$(call apply_patches,$(ECO1_SOURCES),$(ECO1_PATCHES))
 
 # Release RTL with only the bench patches, on which the extended bench must fail
-$(STAMP_DIR)/eco1_release_bench.sum: FORCE
+ECO1_RELEASE_BENCH := $(ECO1)/release_bench
+ECO1_RELEASE_STAMP := $(STAMP_DIR)/eco1_$(notdir $(ECO1_RELEASE_BENCH)).sum
+
+$(ECO1_RELEASE_STAMP): FORCE
 	$(call write_stamp,$(RELEASE_SOURCES) $(ECO1_BENCH_PATCHES))
 
-$(ECO1)/release_bench/applied: $(STAMP_DIR)/eco1_release_bench.sum
-	$(call apply_patches,$(ECO1)/release_bench,$(ECO1_BENCH_PATCHES))
+$(ECO1_RELEASE_BENCH)/applied: $(ECO1_RELEASE_STAMP)
+	$(call apply_patches,$(ECO1_RELEASE_BENCH),$(ECO1_BENCH_PATCHES))
 
 .PHONY: eco1-sources
 eco1-sources: $(ECO1_SOURCES)/applied
 
 # Extended bench on the release RTL, which must fail there
 # The run passes when the bench fails, and prints the bench's first error.
-ECO1_RELEASE_BENCH := $(ECO1)/release_bench
 ECO1_BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 ECO1_RELEASE_RTL = $(shell python3 scripts/design_files.py design.json)
 
@@ -203,3 +205,19 @@ eco1-checks:
 .PHONY: eco1-partition-digest
 eco1-partition-digest: $(LAYOUT_DIR)/pbuf_sw/final.def
 	sha256sum -c eco/eco1/pbuf_sw.sha256
+
+# The ECO's own checks on broken inputs, each of which must fail
+# The extended bench on a copy that also has the RTL patch must pass, so eco1-bench-release must fail on it,
+# and a partition DEF with one byte changed must miss the release digest.
+.PHONY: eco1-checks-broken
+eco1-checks-broken: $(LAYOUT_DIR)/pbuf_sw/final.def
+	@mkdir -p $(ECO1)/broken
+	@if $(MAKE) --no-print-directory eco1-bench-release ECO1_RELEASE_BENCH=$(ECO1)/broken/fixed_bench \
+	  ECO1_BENCH_PATCHES="$(ECO1_BENCH_PATCHES) $(ECO1_RTL_PATCH)" > $(ECO1)/broken/bench_release.log 2>&1; then \
+	  echo "eco1-checks-broken: the bench check passed on the fixed RTL"; exit 1; fi
+	@grep 'did not fail on the release RTL' $(ECO1)/broken/bench_release.log
+	@echo "eco1-checks-broken: the bench check failed on the fixed RTL, as it must"
+	sed '1s/^/# changed\n/' $(LAYOUT_DIR)/pbuf_sw/final.def > $(ECO1)/broken/pbuf_sw_final.def
+	sed 's|build/layout/pbuf_sw/final.def|$(ECO1)/broken/pbuf_sw_final.def|' eco/eco1/pbuf_sw.sha256 > $(ECO1)/broken/pbuf_sw.sha256
+	@if sha256sum -c $(ECO1)/broken/pbuf_sw.sha256; then echo "eco1-checks-broken: a changed DEF kept the digest"; exit 1; fi
+	@echo "eco1-checks-broken: the digest check failed on a changed DEF, as it must"
