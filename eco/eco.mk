@@ -88,7 +88,8 @@ $(3) LEVEL=jessamine_pbuf BUILD_DIR=$(ECO1_LAYOUT) THREADS=$(LAYOUT_THREADS) LAY
 endef
 
 # Fan-in cones of the changed registers in the patched netlist
-$(STAMP_DIR)/eco1_cone.sum: FORCE | $(ECO1_SYNTH)/jessamine_pbuf.v
+$(STAMP_DIR)/eco1_cone.sum: FORCE | $(ECO1_SYNTH)/jessamine_pbuf.v $(ECO1_START) $(jessamine_pbuf_BLOCK_LEFS) \
+  $(jessamine_pbuf_BLOCK_LIBS)
 	$(call write_stamp,$(ECO1_SYNTH)/jessamine_pbuf.v eco/eco1/registers.txt $(jessamine_pbuf_BLOCK_LIBS) \
 	  $(jessamine_pbuf_BLOCK_LEFS) $(FLOW_COMMON) flow/eco/cone.tcl)
 
