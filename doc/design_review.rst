@@ -10,8 +10,8 @@ closure work (clock structure, SRAM clock schedule, input hold and the benches' 
 in the same way, and those rows are marked R4. ECO 1 of release 1.1 moves the reset of the APB handshake's
 acknowledge from ``rst_n`` to the APB side's reset. It was reviewed from its description, by a reader who
 had only the requirements, the plan and that description, before the patch was committed. Those rows are
-marked R5, and each of them passes on the ECO's layout (run ``release_1_1``). The last column names the test or run that covers the
-row. Every one of them passes on the released design (release runs ``release_1`` and ``release_1_1`` and the
+marked R5, and each of them passes on the ECO's layout (run ``eco1_record``). The last column names the test or run that covers the
+row. Every one of them passes on the released design (release run ``release_1``, run ``eco1_record`` of release 1.1, and the
 project's checks on the same final netlists, recorded in ``runs/``).
 
 .. list-table::

@@ -13,7 +13,7 @@ The figures in these notes come from the layouts built at commit ceac13b and fro
 the current figures by running that command on a new layout. Release 1.1 is release 1.0 with ECO 1, which
 changes one gate of the top's APB register file (``runs/eco1.rst``). Its worst setup and hold slack in every
 mode and corner, its ports, pins and clock tree are those of release 1.0, so the tables below hold for it.
-Run ``release_1_1`` gives its own figures.
+Run ``eco1_record`` gives its own figures.
 
 Hand-off views
 --------------
