@@ -254,6 +254,18 @@ the four-state isolation and reset runs, scan shift through all 12 chains, SLVT 
 top and read back (``make handoff-check``): layout views, hierarchy, abstracts within 15 ps of the full
 netlist, and the stand-alone constraints.
 
+Release run
+-----------
+
+``make signoff SIGNOFF_FLAGS=--release`` at commit b933053, in a clean checkout with an empty ``build/``,
+rebuilt release 1.0, ran ECO 1 and signed off release 1.1 (run ``release_1_1``)::
+
+   SIGNOFF PASS pbuf_sw_eco1: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS jessamine_pbuf_eco1: 31 passed; not applicable: antenna, rebuilt, faults
+
+Both now include the record check against ``runs/signoff.csv``. The project's checks passed on the ECO's
+layout again (clamps, isolation, reset, scan shift, SLVT, flat timing, clock tree, summed drop, outline).
+
 Run times
 ---------
 

@@ -29,3 +29,5 @@ release_1_top,jessamine_pbuf,signoff,60.9,0.0,7.6,0,0,7033,50593,release_1.rst
 eco1_layout,jessamine_pbuf,eco,49.1,0.0,10.1,,0,7033,50593,eco1.rst
 eco1_record_sw,pbuf_sw_eco1,signoff,20.3,0.0,7.8,0,0,1068,8042,eco1.rst
 eco1_record_top,jessamine_pbuf_eco1,signoff,60.9,0.0,7.6,0,0,7033,50593,eco1.rst
+release_1_1_sw,pbuf_sw_eco1,signoff,20.3,0.0,7.8,0,0,1068,8042,eco1.rst
+release_1_1_top,jessamine_pbuf_eco1,signoff,60.9,0.0,7.6,0,0,7033,50593,eco1.rst
