@@ -78,9 +78,6 @@ synth: $(SYNTH_DIR)/pbuf_sw.v $(SYNTH_DIR)/jessamine_pbuf.v
 -include flow/closure.mk
 -include checks/clock_latency.mk
 
-# Functional ECO on release 1.0
--include eco/eco.mk
-
 LEVELS := pbuf_sw jessamine_pbuf
 
 # Sign-off bench on the sources
@@ -122,40 +119,28 @@ early-pbuf_sw: $(SYNTH_DIR)/pbuf_sw.v
 early-jessamine_pbuf: $(SYNTH_DIR)/jessamine_pbuf.v
 	$(SIGNOFF) run signoff/jessamine_pbuf.toml --early $(or $(wildcard $(BUILD)/layout/jessamine_pbuf/placed.def),$<)
 
-# Whole sign-off of release 1.1: release 1.0 rebuilt, then ECO 1 on its top
-# Both levels are rebuilt to GDS first, since the command builds nothing itself. The partition is release 1.0's
-# layout under its release 1.1 configuration, and the hand-off views come from the ECO's top.
-# A release first records the figures (SIGNOFF_FLAGS=--record), commits runs/signoff.csv and then runs
-# again with SIGNOFF_FLAGS=--release, since a release compares its figures with the committed record.
+# Whole sign-off
+# Both levels are rebuilt to GDS first, since the command builds nothing itself, and the partition before the
+# top, whose synthesis reads the partition's slow view. A release first records the figures
+# (SIGNOFF_FLAGS=--record), commits runs/signoff.csv and then runs again with SIGNOFF_FLAGS=--release, since a
+# release compares its figures with the committed record.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-release-1.0
-signoff: eco1 handoff-views pictures eco1-pictures eco1-partition-digest eco1-bench-release
-	$(SIGNOFF) run signoff/pbuf_sw_eco1.toml $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run signoff/jessamine_pbuf_eco1.toml $(SIGNOFF_FLAGS)
-	$(MAKE) --no-print-directory eco1-checks
-	$(MAKE) --no-print-directory -j4 handoff-check
-
-# Release 1.0 alone, as it was signed off
-signoff-release-1.0:
-	$(MAKE) --no-print-directory handoff-views pictures HANDOFF_TOP_DIR=$(LAYOUT_DIR)/jessamine_pbuf
+.PHONY: signoff
+signoff: handoff-views pictures
 	$(SIGNOFF) run signoff/pbuf_sw.toml $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/jessamine_pbuf.toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory -j4 handoff-check
 
 # Continuous integration
 CI_FUNCTION := lock,design,bench,coverage,mutants
-ECO_CONFIGS := pbuf_sw_eco1 jessamine_pbuf_eco1
-CI_STEPS := $(addprefix ci-function-,$(LEVELS)) eco1-sources eco1-bench-release $(addprefix ci-function-,$(ECO_CONFIGS)) \
+CI_STEPS := $(addprefix ci-function-,$(LEVELS)) \
   synth views-pbuf_sw place-jessamine_pbuf check-placed-jessamine_pbuf equiv-jessamine_pbuf $(addprefix early-,$(LEVELS)) \
   layout-ci
 
-.PHONY: ci $(addprefix ci-function-,$(LEVELS) $(ECO_CONFIGS))
+.PHONY: ci $(addprefix ci-function-,$(LEVELS))
 $(addprefix ci-function-,$(LEVELS)): ci-function-%:
-	$(SIGNOFF) run signoff/$*.toml --only $(CI_FUNCTION)
-
-# The ECO's configurations judge the patched copy of the sources
-$(addprefix ci-function-,$(ECO_CONFIGS)): ci-function-%: eco1-sources
 	$(SIGNOFF) run signoff/$*.toml --only $(CI_FUNCTION)
 
 ci:

@@ -1,59 +1,58 @@
 {
   "top": "pbuf_sw",
-  "files": ["rtl/pbuf_sram_256x128.sv", "rtl/pbuf_bank.sv", "rtl/pbuf_sw.sv"],
+  "files": [
+    "rtl/pbuf_sram_256x128.sv",
+    "rtl/pbuf_bank.sv",
+    "rtl/pbuf_sw.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
-    "top": "pbuf_tb",
+    "top": "pbuf_sw_tb",
     "files": [
-      "rtl/pbuf_pkg.sv",
-      "rtl/pbuf_sync.sv",
-      "rtl/pbuf_reset_sync.sv",
-      "rtl/pbuf_clock_gate.sv",
-      "rtl/pbuf_clamp.sv",
-      "rtl/pbuf_sram_256x32.sv",
-      "rtl/pbuf_tcache.sv",
-      "rtl/pbuf_port.sv",
-      "rtl/pbuf_walk.sv",
-      "rtl/pbuf_alloc.sv",
-      "rtl/pbuf_bank_arb.sv",
-      "rtl/pbuf_power_seq.sv",
-      "rtl/pbuf_apb.sv",
-      "rtl/pbuf_regs.sv",
-      "rtl/jessamine_pbuf.sv",
       "tb/pbuf_tb_pkg.sv",
-      "tb/pbuf_ref.sv",
-      "tb/pbuf_power_ctl.sv",
-      "tb/pbuf_tb.sv"
+      "tb/pbuf_sw_monitor.sv",
+      "tb/pbuf_sw_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "instance": "dut.u_sw",
     "plusargs": [
-      "+test=workload",
-      "+test=write_stream",
-      "+test=latency",
-      "+test=random +seed=1",
-      "+test=exhaust",
-      "+test=power +seed=1",
-      "+test=resets +seed=1",
-      "+test=apb",
-      "+test=free_race",
-      "+test=random +seed=2",
-      "+test=power +seed=2",
-      "+test=races"
+      "+seed=1",
+      "+seed=2",
+      "+seed=3"
     ]
   },
   "spec": "doc/spec.rst",
   "model": "tb/pbuf_ref.sv",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/pbuf_sw.func.sdc"]},
-  "goal": {"figure": "bench_lines_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/pbuf_sw.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lines_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -2,9 +2,7 @@
 
 HANDOFF_DIR := $(BUILD)/handoff
 
-# The top's views come from the layout of ECO 1 on release 1.0. Give HANDOFF_TOP_DIR=build/layout/jessamine_pbuf
-# for the views of release 1.0.
-HANDOFF_TOP_DIR ?= $(BUILD)/eco1/layout
+HANDOFF_TOP_DIR := $(LAYOUT_DIR)/jessamine_pbuf
 level_dir = $(if $(filter jessamine_pbuf,$(1)),$(HANDOFF_TOP_DIR),$(LAYOUT_DIR)/$(1))
 HANDOFF_CORNERS := SS TT FF
 jessamine_pbuf_HANDOFF_MODES := func func_swoff scan_shift

@@ -1,58 +1,0 @@
-{
-  "top": "pbuf_sw",
-  "files": [
-    "build/eco1/src/rtl/pbuf_sram_256x128.sv",
-    "build/eco1/src/rtl/pbuf_bank.sv",
-    "build/eco1/src/rtl/pbuf_sw.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
-    }
-  ],
-  "reset": {
-    "port": "rst_n",
-    "active": "low",
-    "sync": true
-  },
-  "bench": {
-    "top": "pbuf_sw_tb",
-    "files": [
-      "build/eco1/src/tb/pbuf_tb_pkg.sv",
-      "build/eco1/src/tb/pbuf_sw_monitor.sv",
-      "build/eco1/src/tb/pbuf_sw_tb.sv"
-    ],
-    "inc": [],
-    "data": [],
-    "seconds": 40,
-    "timescale": "1ns/1ps",
-    "plusargs": [
-      "+seed=1",
-      "+seed=2",
-      "+seed=3"
-    ]
-  },
-  "spec": "doc/spec.rst",
-  "model": "build/eco1/src/tb/pbuf_ref.sv",
-  "macros": [
-    "fakeram_256x128"
-  ],
-  "platform": "asap7",
-  "flow": {
-    "config": "flow/settings.tcl",
-    "sdc": [
-      "constraints/pbuf_sw.func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "bench_lines_per_cycle",
-    "claimed": null
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}

@@ -1,52 +1,0 @@
-include = "signoff/pbuf_sw.limits.toml"
-design = "designs/pbuf_sw_eco1.json"
-
-# Release 1.1 of the unchanged partition
-# Its own bench is the bench of the partition alone, whose monitor checks the return data of write slots and
-# the SRAM pins, which show nowhere at the top's ports. The top's configuration runs the top's bench with the
-# partition inside. The partition's layout is release 1.0's, as its digests show.
-
-[files]
-synth = "build/synth/pbuf_sw.v"
-def = "build/layout/pbuf_sw/final.def"
-gds = "build/layout/pbuf_sw/final.gds"
-
-# Modes
-[[mode]]
-name = "func"
-sdc = ["constraints/pbuf_sw.func.sdc"]
-
-[[mode]]
-name = "scan_shift"
-sdc = ["constraints/pbuf_sw.scan_shift.sdc"]
-
-# Memories
-[[macro]]
-name = "fakeram_256x128"
-model = ["tb/fakeram_256x128.sv"]
-
-# The page-table SRAM is not in the partition, but the bench runs it with the rest of the top
-[[macro]]
-name = "fakeram7_256x32"
-
-# Scan chains
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "chains 10 and 11 are stitched by location after the first global placement, so the RTL has the scan ports only"
-
-# Boundary budgets of the partition, with the top's buffers as drivers and loads
-[[timing.port]]
-name = ["*"]
-input_ns = [0.0, 0.550]
-output_ns = [0.0, 0.600]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 4
-
-# Test mode reaches the partition for a test use that it does not have
-[[allow]]
-what = "unread_input"
-names = ["test_mode"]
-reason = "the partition's clock gate and clamps sit in the top, so nothing inside reads test_mode; the port stays for the pin plan"
-
