@@ -1,6 +1,7 @@
 {
   "top": "pbuf_sw",
   "files": [
+    "rtl/pbuf_clock_gate.sv",
     "rtl/pbuf_sram_256x128.sv",
     "rtl/pbuf_bank.sv",
     "rtl/pbuf_sw.sv"

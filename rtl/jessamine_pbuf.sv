@@ -201,6 +201,7 @@ module jessamine_pbuf
     ) u_port (
       .clk          (clk),
       .rst_n        (core_rst_n),
+      .scan_en      (scan_en),
       .ready_enable (init_done),
       .sw_usable    (sw_usable),
       .req_valid    (eng_req_valid[k]),
@@ -246,6 +247,7 @@ module jessamine_pbuf
   pbuf_walk u_walk (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .init_done    (init_done),
     .walk_valid   (walk_valid),
     .walk_context (walk_context),
@@ -276,6 +278,7 @@ module jessamine_pbuf
   pbuf_alloc u_alloc (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .upper_enable (sw_usable),
     .init_done    (init_done),
     .free_valid   (free_valid),
@@ -335,9 +338,12 @@ module jessamine_pbuf
   end
 
   // bank 0
-  pbuf_bank u_bank0 (
+  pbuf_bank #(
+    .GATE_SRAM_CLOCK (1'b1)
+  ) u_bank0 (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .gnt_q          (bank_gnt_q[0]),
     .p0_issue_wdata (issue_wdata[0]),
     .p0_issue_addr  (issue_addr[0]),
@@ -355,9 +361,12 @@ module jessamine_pbuf
   );
 
   // bank 1
-  pbuf_bank u_bank1 (
+  pbuf_bank #(
+    .GATE_SRAM_CLOCK (1'b1)
+  ) u_bank1 (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .gnt_q          (bank_gnt_q[1]),
     .p0_issue_wdata (issue_wdata[0]),
     .p0_issue_addr  (issue_addr[0]),
@@ -375,9 +384,12 @@ module jessamine_pbuf
   );
 
   // bank 2
-  pbuf_bank u_bank2 (
+  pbuf_bank #(
+    .GATE_SRAM_CLOCK (1'b1)
+  ) u_bank2 (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .gnt_q          (bank_gnt_q[2]),
     .p0_issue_wdata (issue_wdata[0]),
     .p0_issue_addr  (issue_addr[0]),
@@ -395,9 +407,12 @@ module jessamine_pbuf
   );
 
   // bank 3
-  pbuf_bank u_bank3 (
+  pbuf_bank #(
+    .GATE_SRAM_CLOCK (1'b1)
+  ) u_bank3 (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .gnt_q          (bank_gnt_q[3]),
     .p0_issue_wdata (issue_wdata[0]),
     .p0_issue_addr  (issue_addr[0]),
@@ -561,8 +576,9 @@ module jessamine_pbuf
 
   // registers
   pbuf_regs u_regs (
-    .clk          (clk),
+    .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .apb_rst_n_early (apb_rst_n_early),
     .xfer_req        (xfer_req),
     .xfer_addr    (xfer_addr),

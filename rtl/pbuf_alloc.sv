@@ -7,6 +7,7 @@ module pbuf_alloc
 ) (
   input  logic                             clk,
   input  logic                             rst_n,
+  input  logic                             scan_en,
 
   input  logic                             upper_enable,
   output logic                             init_done,
@@ -120,13 +121,24 @@ module pbuf_alloc
     end
   end
 
+  // Clock the update fields only when an update arrives
+  logic update_clk;
+
+  pbuf_clock_gate u_update_gate (
+    .clk         (clk),
+    .enable      (update_valid),
+    .test_enable (scan_en),
+    .gclk        (update_clk)
+  );
+
+  always_ff @(posedge update_clk) begin
+    u_addr <= update_addr;
+    u_word <= update_word;
+    u_page <= update_page;
+    u_slot <= head;
+  end
+
   always_ff @(posedge clk) begin
-    if (update_valid) begin
-      u_addr <= update_addr;
-      u_word <= update_word;
-      u_page <= update_page;
-      u_slot <= head;
-    end
     if (u_valid) begin
       release_slot <= u_slot;
     end
@@ -229,10 +241,19 @@ module pbuf_alloc
   // from update_page, which waits for the page-table read.
   assign allocate = update_valid && !update_free;
 
-  always_ff @(posedge clk) begin
+  // Clock the bitmap only when a page is taken or returned
+  logic bitmap_clk;
+
+  pbuf_clock_gate u_bitmap_gate (
+    .clk         (clk),
+    .enable      (!rst_n || allocate || exit_valid),
+    .test_enable (scan_en),
+    .gclk        (bitmap_clk)
+  );
+
+  always_ff @(posedge bitmap_clk) begin
     if (!rst_n) begin
       bitmap <= '1;
-      half_turn <= 1'b0;
     end else begin
       for (int p = 0; p < 2*HALF; p++) begin
         if (allocate && alloc_page == p[PPAGE_BITS-1:0]) begin
@@ -241,9 +262,14 @@ module pbuf_alloc
           bitmap[p] <= 1'b1;
         end
       end
-      if (allocate) begin
-        half_turn <= !alloc_page[PPAGE_BITS-1];
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      half_turn <= 1'b0;
+    end else if (allocate) begin
+      half_turn <= !alloc_page[PPAGE_BITS-1];
     end
   end
 

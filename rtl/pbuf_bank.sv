@@ -1,8 +1,11 @@
 // Data bank
 
-module pbuf_bank (
+module pbuf_bank #(
+  parameter bit GATE_SRAM_CLOCK = 1'b0
+) (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic [3:0]   gnt_q,
   input  logic [127:0] p0_issue_wdata,
   input  logic [7:0]   p0_issue_addr,
@@ -29,6 +32,8 @@ module pbuf_bank (
   logic [127:0] bank_wdata_q;
   logic         read_q;
   logic [127:0] sram_rdata;
+  logic         hold_clk;
+  logic         output_clk;
 
   // crossbar leg
   assign granted = |gnt_q;
@@ -59,22 +64,30 @@ module pbuf_bank (
 
   // Load the address and data only on a grant, so that the SRAM pins stay
   // still while the bank is idle.
-  always_ff @(posedge clk) begin
-    if (granted) begin
-      bank_write_q <= cross_write;
-      bank_addr_q <= cross_addr;
-      bank_wdata_q <= cross_wdata;
-    end
+  pbuf_clock_gate u_hold_gate (
+    .clk         (clk),
+    .enable      (granted),
+    .test_enable (scan_en),
+    .gclk        (hold_clk)
+  );
+
+  always_ff @(posedge hold_clk) begin
+    bank_write_q <= cross_write;
+    bank_addr_q <= cross_addr;
+    bank_wdata_q <= cross_wdata;
   end
 
   // SRAM
-  pbuf_sram_256x128 u_sram (
-    .clk   (clk),
-    .ce    (bank_valid_q),
-    .we    (bank_write_q),
-    .addr  (bank_addr_q),
-    .wdata (bank_wdata_q),
-    .rdata (sram_rdata)
+  pbuf_sram_256x128 #(
+    .GATE_CLOCK (GATE_SRAM_CLOCK)
+  ) u_sram (
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (bank_valid_q),
+    .we          (bank_write_q),
+    .addr        (bank_addr_q),
+    .wdata       (bank_wdata_q),
+    .rdata       (sram_rdata)
   );
 
   // track reads
@@ -88,10 +101,15 @@ module pbuf_bank (
 
   // Load the output register only in the cycle after a read, because the macro
   // drives unknown data after every edge at which it is not enabled.
-  always_ff @(posedge clk) begin
-    if (read_q) begin
-      rdata_q <= sram_rdata;
-    end
+  pbuf_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (read_q),
+    .test_enable (scan_en),
+    .gclk        (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    rdata_q <= sram_rdata;
   end
 
 endmodule

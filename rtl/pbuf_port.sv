@@ -7,6 +7,7 @@ module pbuf_port
 ) (
   input  logic                          clk,
   input  logic                          rst_n,
+  input  logic                          scan_en,
   input  logic                          ready_enable,
   input  logic                          sw_usable,
 
@@ -150,14 +151,22 @@ module pbuf_port
   assign head_valid = queue_count != '0;
 
   // Write the tail slot
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < QUEUE_DEPTH; i++) begin
-      if (push && queue_tail[i]) begin
-        queue_opcode[i] <= req_opcode;
-        queue_context[i] <= req_context;
-        queue_offset[i] <= req_offset;
-        queue_wdata[i] <= req_wdata;
-      end
+  // Each slot is clocked only when it is written.
+  for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : gen_slot
+    logic slot_clk;
+
+    pbuf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push && queue_tail[i]),
+      .test_enable (scan_en),
+      .gclk        (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      queue_opcode[i] <= req_opcode;
+      queue_context[i] <= req_context;
+      queue_offset[i] <= req_offset;
+      queue_wdata[i] <= req_wdata;
     end
   end
 
@@ -214,6 +223,7 @@ module pbuf_port
   pbuf_tcache u_tcache (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .lookup_context (head_context),
     .lookup_vpage   (head_offset[OFFSET_BITS-1 -: VPAGE_BITS]),
     .lookup_hit     (lookup_hit),

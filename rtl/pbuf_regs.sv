@@ -3,6 +3,7 @@
 module pbuf_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        apb_rst_n_early,
 
   input  logic        xfer_req,
@@ -119,8 +120,18 @@ module pbuf_regs (
 
   // Count, or load on a write
   // A write in the same cycle as a pulse wins, and that pulse is not counted.
+  // Each counter is clocked only in a cycle that changes it.
   for (genvar i = 0; i < NUM_COUNTERS; i++) begin : gen_count
-    always_ff @(posedge clk) begin
+    logic count_clk;
+
+    pbuf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (!rst_n || (write_en && xfer_addr == ADDR_ACCEPT + 10'(i)) || pulse_q[i]),
+      .test_enable (scan_en),
+      .gclk        (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
       if (!rst_n) begin
         count_q[i] <= '0;
       end else if (write_en && xfer_addr == ADDR_ACCEPT + 10'(i)) begin

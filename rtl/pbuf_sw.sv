@@ -3,10 +3,10 @@
 module pbuf_sw (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   // Scan chains are stitched after placement, so the RTL leaves these open.
   // verilator lint_off UNUSEDSIGNAL
   input  logic         test_mode,
-  input  logic         scan_en,
   input  logic [1:0]   scan_in,
   // verilator lint_on UNUSEDSIGNAL
   output logic [1:0]   scan_out,
@@ -42,6 +42,7 @@ module pbuf_sw (
   pbuf_bank u_bank4 (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .gnt_q          (bank_grant_q[3:0]),
     .p0_issue_wdata (p0_issue_wdata),
     .p0_issue_addr  (p0_issue_addr),
@@ -62,6 +63,7 @@ module pbuf_sw (
   pbuf_bank u_bank5 (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .gnt_q          (bank_grant_q[7:4]),
     .p0_issue_wdata (p0_issue_wdata),
     .p0_issue_addr  (p0_issue_addr),
@@ -82,6 +84,7 @@ module pbuf_sw (
   pbuf_bank u_bank6 (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .gnt_q          (bank_grant_q[11:8]),
     .p0_issue_wdata (p0_issue_wdata),
     .p0_issue_addr  (p0_issue_addr),
@@ -102,6 +105,7 @@ module pbuf_sw (
   pbuf_bank u_bank7 (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .gnt_q          (bank_grant_q[15:12]),
     .p0_issue_wdata (p0_issue_wdata),
     .p0_issue_addr  (p0_issue_addr),

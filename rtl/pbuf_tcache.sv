@@ -5,6 +5,7 @@ module pbuf_tcache
 (
   input  logic                    clk,
   input  logic                    rst_n,
+  input  logic                    scan_en,
 
   input  logic [CONTEXT_BITS-1:0] lookup_context,
   input  logic [VPAGE_BITS-1:0]   lookup_vpage,
@@ -81,10 +82,21 @@ module pbuf_tcache
   end
 
   // Write the victim entry
-  always_ff @(posedge clk) begin
-    if (fill_valid) begin
-      entry_tag[victim] <= {fill_context, fill_vpage};
-      entry_ppage[victim] <= fill_ppage;
+  // Each entry is clocked only when it is filled. The valid bits stay on the
+  // free clock, since a shootdown clears them too.
+  for (genvar i = 0; i < TCACHE_ENTRIES; i++) begin : gen_entry
+    logic entry_clk;
+
+    pbuf_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fill_valid && victim == INDEX_BITS'(i)),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_tag[i] <= {fill_context, fill_vpage};
+      entry_ppage[i] <= fill_ppage;
     end
   end
 

@@ -5,6 +5,7 @@ module pbuf_walk
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              scan_en,
   input  logic                              init_done,
 
   input  logic [NUM_PORTS-1:0]              walk_valid,
@@ -153,21 +154,23 @@ module pbuf_walk
   logic [PT_WORD_BITS-1:0] table_rdata [LANES];
 
   pbuf_sram_256x32 u_table_a (
-    .clk   (clk),
-    .ce    (table_write || grant_valid[0]),
-    .we    (table_write),
-    .addr  (table_write ? table_addr : grant_tag[0][TAG_BITS-1:2]),
-    .wdata (table_wdata),
-    .rdata (table_rdata[0])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (table_write || grant_valid[0]),
+    .we          (table_write),
+    .addr        (table_write ? table_addr : grant_tag[0][TAG_BITS-1:2]),
+    .wdata       (table_wdata),
+    .rdata       (table_rdata[0])
   );
 
   pbuf_sram_256x32 u_table_b (
-    .clk   (clk),
-    .ce    (table_write || grant_valid[1]),
-    .we    (table_write),
-    .addr  (table_write ? table_addr : grant_tag[1][TAG_BITS-1:2]),
-    .wdata (table_wdata),
-    .rdata (table_rdata[1])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (table_write || grant_valid[1]),
+    .we          (table_write),
+    .addr        (table_write ? table_addr : grant_tag[1][TAG_BITS-1:2]),
+    .wdata       (table_wdata),
+    .rdata       (table_rdata[1])
   );
 
   // Register the granted lanes
@@ -321,7 +324,17 @@ module pbuf_walk
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the saved requests only when a walk starts
+  logic saved_clk;
+
+  pbuf_clock_gate u_saved_gate (
+    .clk         (clk),
+    .enable      (|walk_ready),
+    .test_enable (scan_en),
+    .gclk        (saved_clk)
+  );
+
+  always_ff @(posedge saved_clk) begin
     for (int k = 0; k < NUM_PORTS; k++) begin
       if (walk_ready[k]) begin
         saved_tag[k] <= request_tag[k];
@@ -350,7 +363,25 @@ module pbuf_walk
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Clock the fill results only when a lane fills
+  logic fill_any;
+  logic fill_clk;
+
+  always_comb begin
+    fill_any = 1'b0;
+    for (int l = 0; l < LANES; l++) begin
+      fill_any |= result[l] == R_FILL;
+    end
+  end
+
+  pbuf_clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (fill_any),
+    .test_enable (scan_en),
+    .gclk        (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
     for (int k = 0; k < NUM_PORTS; k++) begin
       for (int l = 0; l < LANES; l++) begin
         if (result[l] == R_FILL && e_port[l] == k[PORT_BITS-1:0]) begin
