@@ -14,12 +14,21 @@ set_wire_rc -clock -layer M5
 # buffer of its own from some levels above the leaf buffers, so that they are
 # clocked early and meet their 50 ps hold without delay cells. Their 25 fF
 # pins would slow the whole level if hung on it directly.
+# An SRAM behind a clock gate of its own is taken off at the gate's clock pin,
+# and the gate then stands in for the SRAM's buffer.
 set block [ord::get_db_block]
 set sram_pins {}
 set sram_clocks [dict create]
+set sram_gates [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] in $macro_names} {
     set pin [$inst findITerm clk]
+    foreach driver [[$pin getNet] getITerms] {
+      if {[$driver isOutputSignal] && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set pin [[$driver getInst] findITerm CLK]
+        dict set sram_gates $pin [$driver getInst]
+      }
+    }
     lappend sram_pins $pin
     dict set sram_clocks $pin [clock_port $pin]
     $pin disconnect
@@ -37,12 +46,41 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_max_diameter $clock_cluster_diameter {*}$clock_tree_options
 set_propagated_clock [all_clocks]
 
+# Find whether a clock pin is fed through a clock gate
+proc behind_clock_gate {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return 1
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return 0
+    }
+    set net [$input getNet]
+  }
+  return 0
+}
+
 # Hang each SRAM clock pin on the buffer of its own clock nearest to it, some
-# levels above the leaves
+# levels above the leaves, on a branch that no gate stops
 set parents [dict create]
 foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm CLK]
   if {![string match SDFH* [[$inst getMaster] getName]] || [$clock_pin getNet] eq "NULL"} {
+    continue
+  }
+  if {[behind_clock_gate $clock_pin]} {
     continue
   }
   foreach leaf_output [[$clock_pin getNet] getITerms] {
@@ -82,6 +120,15 @@ foreach pin $sram_pins {
       set best $parent
       set best_distance $distance
     }
+  }
+  if {[dict exists $sram_gates $pin]} {
+    set gate [dict get $sram_gates $pin]
+    $pin connect [lindex [dict get $parents $best] 0]
+    $gate setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $gate setPlacementStatus PLACED
+    puts "clock gate [$gate getName] taken from [$best getName],\
+      [format %.1f [expr {$best_distance / 1000.0}]] um away"
+    continue
   }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] \
     "clkbuf_sram_[lsearch $sram_pins $pin]"]
