@@ -63,8 +63,9 @@ synth: $(SYNTH_DIR)/pbuf_sw.v $(SYNTH_DIR)/jessamine_pbuf.v
 -include flow/flow.mk
 -include flow/handoff.mk
 
-# Testbench runs outside sign-off
+# Testbench runs outside sign-off, and the tests of the clock gates' enables
 -include tb/tb.mk
+-include tb/gate_tests.mk
 
 # Netlist checks of the project's own
 -include checks/checks.mk
@@ -77,6 +78,10 @@ synth: $(SYNTH_DIR)/pbuf_sw.v $(SYNTH_DIR)/jessamine_pbuf.v
 -include tools/mutant_proof.mk
 -include flow/closure.mk
 -include checks/clock_latency.mk
+
+# Equivalence of the gated RTL with release 1.1, and the load enables' duty on the workloads
+-include tools/rtl_equiv.mk
+-include checks/enable_duty.mk
 
 LEVELS := pbuf_sw jessamine_pbuf
 
