@@ -151,9 +151,15 @@ module pbuf_port
   assign head_valid = queue_count != '0;
 
   // Write the tail slot
-  // Each slot is clocked only when it is written.
+  // Each slot is clocked only when it is written. Its registers are declared
+  // per slot, because one array written under several clocks is taken for a
+  // memory.
   for (genvar i = 0; i < QUEUE_DEPTH; i++) begin : gen_slot
-    logic slot_clk;
+    logic                    slot_clk;
+    logic [1:0]              slot_opcode;
+    logic [CONTEXT_BITS-1:0] slot_context;
+    logic [OFFSET_BITS-1:0]  slot_offset;
+    logic [LINE_BITS-1:0]    slot_wdata;
 
     pbuf_clock_gate u_gate (
       .clk         (clk),
@@ -163,11 +169,16 @@ module pbuf_port
     );
 
     always_ff @(posedge slot_clk) begin
-      queue_opcode[i] <= req_opcode;
-      queue_context[i] <= req_context;
-      queue_offset[i] <= req_offset;
-      queue_wdata[i] <= req_wdata;
+      slot_opcode <= req_opcode;
+      slot_context <= req_context;
+      slot_offset <= req_offset;
+      slot_wdata <= req_wdata;
     end
+
+    assign queue_opcode[i] = slot_opcode;
+    assign queue_context[i] = slot_context;
+    assign queue_offset[i] = slot_offset;
+    assign queue_wdata[i] = slot_wdata;
   end
 
   // Count entries and register ready

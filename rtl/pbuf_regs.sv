@@ -122,7 +122,8 @@ module pbuf_regs (
   // A write in the same cycle as a pulse wins, and that pulse is not counted.
   // Each counter is clocked only in a cycle that changes it.
   for (genvar i = 0; i < NUM_COUNTERS; i++) begin : gen_count
-    logic count_clk;
+    logic        count_clk;
+    logic [31:0] count;
 
     pbuf_clock_gate u_gate (
       .clk         (clk),
@@ -133,13 +134,15 @@ module pbuf_regs (
 
     always_ff @(posedge count_clk) begin
       if (!rst_n) begin
-        count_q[i] <= '0;
+        count <= '0;
       end else if (write_en && xfer_addr == ADDR_ACCEPT + 10'(i)) begin
-        count_q[i] <= (count_q[i] & ~byte_mask) | (xfer_wdata & byte_mask);
+        count <= (count & ~byte_mask) | (xfer_wdata & byte_mask);
       end else if (pulse_q[i]) begin
-        count_q[i] <= count_q[i] + 32'd1;
+        count <= count + 32'd1;
       end
     end
+
+    assign count_q[i] = count;
   end
 
   // Select the read data

@@ -82,10 +82,13 @@ module pbuf_tcache
   end
 
   // Write the victim entry
-  // Each entry is clocked only when it is filled. The valid bits stay on the
-  // free clock, since a shootdown clears them too.
+  // Each entry is clocked only when it is filled, with its registers declared
+  // per entry. The valid bits stay on the free clock, since a shootdown clears
+  // them too.
   for (genvar i = 0; i < TCACHE_ENTRIES; i++) begin : gen_entry
-    logic entry_clk;
+    logic                  entry_clk;
+    logic [TAG_BITS-1:0]   tag;
+    logic [PPAGE_BITS-1:0] ppage;
 
     pbuf_clock_gate u_gate (
       .clk         (clk),
@@ -95,9 +98,12 @@ module pbuf_tcache
     );
 
     always_ff @(posedge entry_clk) begin
-      entry_tag[i] <= {fill_context, fill_vpage};
-      entry_ppage[i] <= fill_ppage;
+      tag <= {fill_context, fill_vpage};
+      ppage <= fill_ppage;
     end
+
+    assign entry_tag[i] = tag;
+    assign entry_ppage[i] = ppage;
   end
 
 endmodule
