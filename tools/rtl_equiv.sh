@@ -102,8 +102,12 @@ for side in golden candidate; do
     || fail "lowering of the $side failed, see $work/lower_$side.log"
 done
 
+# Keep the golden's name where a candidate net has two
+python3 "$scripts/prefer_golden_names.py" "$work/golden.json" "$work/candidate.json" "$work/candidate_named.json" \
+  --top "$top" || fail "the candidate's names could not be sorted"
+
 # Move each macro clock gate of the candidate into the chip enable
-python3 "$scripts/gated_macro_clock.py" "$work/candidate.json" "$work/candidate_macros.json" --top "$top" \
+python3 "$scripts/gated_macro_clock.py" "$work/candidate_named.json" "$work/candidate_macros.json" --top "$top" \
   --gate ICGx1_ASAP7_75t_R --macro fakeram_256x128:clk:ce_in --macro fakeram7_256x32:clk:ce_in \
   --summary "$work/macros.txt" || fail "the macro clocks could not be rewritten"
 
