@@ -26,6 +26,7 @@ model = ["tb/fakeram_256x128.sv"]
 
 [[macro]]
 name = "fakeram7_256x32"
+model = ["tb/fakeram7_256x32.sv"]
 
 # The VDD_SW partition, hardened by its own configuration
 [[macro]]

@@ -47,25 +47,3 @@ module DFFASRHQNx1_ASAP7_75t_R (
 
 endmodule
 
-// Reads return the old word on a write, and a cycle without enable scrambles the output
-module fakeram7_256x32 (
-  output logic [31:0] rd_out,
-  input  logic [7:0]  addr_in,
-  input  logic        we_in,
-  input  logic [31:0] wd_in,
-  input  logic        clk,
-  input  logic        ce_in
-);
-
-  logic [31:0] memory [256];
-
-  always @(posedge clk)
-    if (ce_in) begin
-      if (we_in)
-        memory[addr_in] <= wd_in;
-      rd_out <= memory[addr_in];
-    end else begin
-      rd_out <= $urandom;
-    end
-
-endmodule

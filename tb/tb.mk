@@ -4,9 +4,9 @@ BENCH_DIR ?= build/bench
 BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
-# Sign-off brings its own models of the kit's cells, so only local runs add these. The data SRAM model is the
-# one that sign-off takes as the macro's model.
-BENCH_MODELS := tb/pbuf_kit_models.sv tb/fakeram_256x128.sv
+# Sign-off brings its own models of the kit's cells, so only local runs add these. The SRAM models with pin checks
+# are the ones that sign-off takes as the macros' models.
+BENCH_MODELS := tb/pbuf_kit_models.sv tb/fakeram7_256x32.sv tb/fakeram_256x128.sv
 BENCH_RUNS = $(shell python3 -c 'import json; print("\n".join(a.replace(" ", ":") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
 BENCH_PERIOD := +period_ns=1
 BENCH_JOBS := 4
