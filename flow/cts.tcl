@@ -107,6 +107,20 @@ foreach inst [$block getInsts] {
 }
 foreach pin $sram_pins {
   lassign [$pin getAvgXY] found pin_x pin_y
+  if {$sram_clock_levels == 0} {
+    set port_net [[$block findBTerm [dict get $sram_clocks $pin]] getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] \
+      "clkbuf_sram_[lsearch $sram_pins $pin]"]
+    set sram_net [odb::dbNet_create $block "[$buffer getName]_net"]
+    $sram_net setSigType CLOCK
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $sram_net
+    $pin connect $sram_net
+    $buffer setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+    $buffer setPlacementStatus PLACED
+    puts "clock of [[$pin getInst] getName] taken from the port net [$port_net getName] through [$buffer getName]"
+    continue
+  }
   set best ""
   set best_distance 1e18
   dict for {parent entry} $parents {
@@ -123,6 +137,7 @@ foreach pin $sram_pins {
   }
   if {[dict exists $sram_gates $pin]} {
     set gate [dict get $sram_gates $pin]
+    $gate swapMaster [[ord::get_db] findMaster $sram_clock_gate]
     $pin connect [lindex [dict get $parents $best] 0]
     $gate setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
     $gate setPlacementStatus PLACED
@@ -153,7 +168,7 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
 foreach pin $sram_pins {
-  report_arrival [get_pins [[$pin getInst] getName]/clk]
+  report_arrival [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
 }
 
 # Repair setup, then hold

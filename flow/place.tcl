@@ -6,14 +6,19 @@ read_constraints
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # Spread the cells
+# The placer's own timing repairs are taken back after each of its timing
+# iterations. Kept, they left 11,237 of release 1.1's 16,269 buffers at the top,
+# which the repairs after placement did not need.
 set_placement_padding -global -left $place_pad -right $place_pad
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density \
+  -keep_resize_below_overflow 0
 
 # Stitch the chains by location
 source $flow_dir/scan_stitch.tcl
 
 # Place again with the chains in
-global_placement -incremental -timing_driven -routability_driven -density $place_density
+global_placement -incremental -timing_driven -routability_driven -density $place_density \
+  -keep_resize_below_overflow 0
 
 # Free the test controls for the electrical repair
 # Held constant by the mode, their nets carry no slew, so neither the port

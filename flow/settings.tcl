@@ -60,10 +60,17 @@ set clock_cluster_size 20
 set clock_cluster_diameter 40
 set sram_clock_buffer BUFx4_ASAP7_75t_SL
 
+
 # The SRAM clocks are taken this many levels above the leaf buffers, about
 # 50 ps ahead of the registers at the top. The partition's tree has only three
-# levels, so its SRAMs take the net of its root buffer.
-set sram_clock_levels [dict get {jessamine_pbuf 3 pbuf_sw 2} $level]
+# levels, so its SRAMs take the net of its clock port (level 0), ahead of the
+# root buffer. Hung on the root buffer's net, their long wires made that buffer
+# the partition's worst point of supply drop.
+set sram_clock_levels [dict get {jessamine_pbuf 3 pbuf_sw 0} $level]
+
+# A gated SRAM clock is taken at the same place through its clock gate, sized
+# up from the RTL's smallest. The smallest took 200 ps at the slow corner.
+set sram_clock_gate ICGx4_ASAP7_75t_SL
 set hold_margin 10
 
 # Port hold
