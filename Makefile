@@ -126,7 +126,8 @@ early-jessamine_pbuf: $(SYNTH_DIR)/jessamine_pbuf.v
 
 # Whole sign-off
 # Both levels are rebuilt to GDS first, since the command builds nothing itself, and the partition before the
-# top, whose synthesis reads the partition's slow view. A release first records the figures
+# top, whose synthesis reads the partition's slow view. The equivalence with release 1.1's RTL takes that
+# release's sources from the repository's history. A release first records the figures
 # (SIGNOFF_FLAGS=--record), commits runs/signoff.csv and then runs again with SIGNOFF_FLAGS=--release, since a
 # release compares its figures with the committed record.
 SIGNOFF_FLAGS ?=
@@ -136,11 +137,12 @@ signoff: handoff-views pictures
 	$(SIGNOFF) run signoff/pbuf_sw.toml $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/jessamine_pbuf.toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks
+	$(MAKE) --no-print-directory rtl-equiv rtl-equiv-broken gate-mutants
 	$(MAKE) --no-print-directory -j4 handoff-check
 
 # Continuous integration
 CI_FUNCTION := lock,design,bench,coverage,mutants
-CI_STEPS := $(addprefix ci-function-,$(LEVELS)) \
+CI_STEPS := $(addprefix ci-function-,$(LEVELS)) gate-tests gate-mutants \
   synth views-pbuf_sw place-jessamine_pbuf check-placed-jessamine_pbuf equiv-jessamine_pbuf $(addprefix early-,$(LEVELS)) \
   layout-ci
 

@@ -7,8 +7,11 @@ set partition_def $::env(PARTITION_DEF_FILE)
 set partition_lef $::env(PARTITION_LEF)
 set aspect_target 1.6
 set aspect_tolerance 0.01
+# The die was sized at RTL freeze for 53% and is frozen. Release 1.2's power recovery took about 1,200 um2 of
+# buffers and multiplexers out of it, so the cells may now fill less of it, but never more.
 set utilization_target 53.0
 set utilization_tolerance 1.0
+set utilization_floor 45.0
 
 # Refuse to start without every input
 foreach input [list $top_def $partition_def $partition_lef] {
@@ -80,9 +83,9 @@ if {abs($aspect / $aspect_target - 1.0) > $aspect_tolerance} {
   puts [format "FAIL: aspect %.4f against %.1f within %.0f%%" $aspect $aspect_target [expr {100 * $aspect_tolerance}]]
   incr failures
 }
-if {abs($utilization - $utilization_target) > $utilization_tolerance} {
-  puts [format "FAIL: utilization %.2f%% against %.0f%% within %.0f point" $utilization $utilization_target \
-    $utilization_tolerance]
+if {$utilization > $utilization_target + $utilization_tolerance || $utilization < $utilization_floor} {
+  puts [format "FAIL: utilization %.2f%% against %.0f%% to %.0f%%" $utilization $utilization_floor \
+    [expr {$utilization_target + $utilization_tolerance}]]
   incr failures
 }
 if {$failures > 0} {

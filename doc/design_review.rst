@@ -10,9 +10,12 @@ closure work (clock structure, SRAM clock schedule, input hold and the benches' 
 in the same way, and those rows are marked R4. ECO 1 of release 1.1 moves the reset of the APB handshake's
 acknowledge from ``rst_n`` to the APB side's reset. It was reviewed from its description, by a reader who
 had only the requirements, the plan and that description, before the patch was committed. Those rows are
-marked R5, and each of them passes on the ECO's layout (run ``eco1_record``). The last column names the test or run that covers the
-row. Every one of them passes on the released design (release run ``release_1``, run ``eco1_record`` of release 1.1, and the
-project's checks on the same final netlists, recorded in ``runs/``).
+marked R5, and each of them passes on the ECO's layout (run ``eco1_record``). The power recovery of
+release 1.2 adds clock gates in front of register groups and six SRAMs. It was reviewed from its change
+description in the same way, before the RTL was written, and those rows are marked R6. The last column
+names the test or run that covers the row. Every row up to R5 passes on the released designs of releases
+1.0 and 1.1 (release run ``release_1``, run ``eco1_record``, and the project's checks on the same final
+netlists, recorded in ``runs/``).
 
 .. list-table::
    :header-rows: 1
@@ -228,8 +231,8 @@ project's checks on the same final netlists, recorded in ``runs/``).
      - None needed in the logic. Both are two-stage synchronizers without reset, and the interface
        document now says that the acknowledge and both synchronizers take no core reset.
      - Bench run ``resets`` (seeds 1 and 2): ``rst_n`` at every ``clk`` offset of APB reads and writes, at 8
-       cycles and at random lengths up to 64. It fails on the release 1.0 RTL
-       (``make eco1-bench-release``) and passes on the patched copy.
+       cycles and at random lengths up to 64. It fails on the release 1.0 RTL (``make eco1-bench-release``
+       at commit b933053) and passes on the patched copy.
    * - R5.2
      - A write that was served before a long core reset is acknowledged while the register file is still in
        reset, and the reset then clears what it wrote. The plan's rule that no port answers while its logic
@@ -258,3 +261,48 @@ project's checks on the same final netlists, recorded in ``runs/``).
        acknowledge on the next).
      - Bench run ``resets``: the latest ``pready`` edge is checked at every offset, at random ``pclk``
        phases.
+   * - R6.1
+     - A translation cache entry's valid bit is also cleared by a shootdown. Behind the entry's gate, which
+       opens only on a fill of that entry, a shot-down entry would stay valid, and a later access would hit
+       a page that another port has mapped since.
+     - high
+     - Only the tag and the physical page are gated. The 16 valid bits of each cache stay on the free
+       clock with their reset, fill and shootdown terms.
+     - RTL equivalence run against release 1.1 (``make rtl-equiv``), in which every register's next state is
+       compared. Bench runs ``free_race`` and ``races``.
+   * - R6.2
+     - A gate whose enable is narrower than its registers' load condition loses updates. The free bitmap is
+       also set when a page leaves quarantine, several cycles after the free, in a cycle with no
+       allocation or free. An enable of allocate or free alone would lose those pages.
+     - high
+     - Each gate's enable is its group's whole release 1.1 load condition (for the bitmap: reset, allocate
+       or quarantine exit). Single-bit marks with their own set and clear terms are not gated.
+     - RTL equivalence run, and its failing copies (``make rtl-equiv-broken``). Bench runs ``workload``,
+       ``exhaust`` and ``random``.
+   * - R6.3
+     - A reset term in a gate's enable that came from the asynchronous ``rst_n`` port, or from the core
+       reset inside ``pbuf_sw``, would be an unsynchronized input to a gate's latch, and at power-up of
+       VDD_SW the partition's gated registers would miss the domain reset.
+     - medium
+     - A gate's reset term is the module's own ``rst_n`` input, the same net that the registers' reset logic
+       uses: the synchronized core reset at the top and the domain reset in ``pbuf_sw``.
+     - RTL equivalence run at both levels, the crossing check of sign-off, and the four-state reset check
+       (``checks/reset_x``).
+   * - R6.4
+     - The SRAM clock gates drive no register, so an equivalence that takes gates as load enables says
+       nothing about them. A gate enable that missed a term of ``ce_in`` (such as the page-table clear after
+       reset) would stop an access. The page-table enable also comes from the walk's arbitration in the
+       same cycle and loses the gate's delay and setup.
+     - medium
+     - Each SRAM gate takes the macro's own ``ce_in`` net as its enable, inside the SRAM wrapper. The
+       equivalence run moves each gated macro back to the free clock with ``ce_in`` ANDed with the gate's
+       enable, and proves ``ce_in`` and every other macro pin equal to release 1.1's. The gates' setup is
+       timed at every corner.
+     - RTL equivalence run (six macros on gated clocks, and a copy with an inverted table enable that must
+       fail). Sign-off slack in every mode and corner.
+   * - R6.5
+     - Neither the equivalence run (which holds ``scan_en`` at 0) nor the locked bench exercises a gate's
+       test enable. A gate whose test pin were tied low would stop its part of a chain in shift.
+     - low
+     - The wrapper connects ``test_enable`` straight to the cell's test pin, and every gate takes ``scan_en``.
+     - Scan shift simulation through all 12 chains on the final netlists (``checks/scan_shift``).

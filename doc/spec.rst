@@ -441,11 +441,58 @@ names) stands beside them. The tree builder builds the rest of the tree from the
 bound and balances the top's flip-flops to the insertion delay that the timing view of ``u_sw`` states.
 Clock nets are routed on M4 to M7, and before routing their parasitics are estimated on M5.
 
+Register groups that load under one enable are clocked through clock gates (``pbuf_clock_gate``, the
+kit's integrated clock gate, whose latch holds the enable while the clock is high). Each gate's enable is
+the whole load condition of its group, including the group's reset where it has one, and its test enable
+is ``scan_en``, so that every flip-flop is clocked in every shift cycle. The groups are listed below. The
+tree builder takes each gate's clock pin as a sink and builds a tree below its gated clock, and bounds the
+skew over all flip-flops, gated or not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 26 20
+
+   * - Unit
+     - Group
+     - Enable
+     - Gates
+   * - ``pbuf_port``
+     - Each queue slot (144 flip-flops)
+     - A push into the slot
+     - 6 a port
+   * - ``pbuf_tcache``
+     - Tag and physical page of each entry (17)
+     - A fill of the entry
+     - 16 a cache
+   * - ``pbuf_bank``, both levels
+     - Holding registers (137) and output register (128)
+     - A grant, and a read in the cycle before
+     - 2 a bank
+   * - ``pbuf_regs``
+     - Each event counter (32)
+     - Reset, a write to it or its pulse
+     - 9
+   * - ``pbuf_alloc``
+     - Free bitmap (128) and update fields (49)
+     - Reset, an allocation or a quarantine exit, and an update
+     - 2
+   * - ``pbuf_walk``
+     - Saved walk requests (44) and fill results (36)
+     - A walk grant, and a lane's fill
+     - 2
+   * - ``pbuf_bank`` (banks 0 to 3), ``pbuf_walk``
+     - SRAM clock of banks 0 to 3 and both page-table copies
+     - The macro's ``ce_in``
+     - 6
+
+The translation caches' valid bits, the single-bit marks of the walk and the allocator, and registers that
+load in every cycle stay on the free clock. The SRAMs of ``u_sw`` stay on the free clock as well, because
+the partition's own bench checks their pins at every falling edge of the macro's clock.
+
 The SRAM clock pins are taken off the tree while it is built and hung back on, each through a buffer of
-its own, from the net three levels above the leaf buffers at the top and from the net of the root buffer
-in ``u_sw``, whose tree has three levels. This clocks the top's SRAMs about 50 ps ahead of the flip-flops,
-which meets their 50 ps hold without delay cells. The partition's SRAMs come about 13 ps ahead of its own
-flip-flops, as early as its root allows.
+its own (or its clock gate, sized up to an ICGx4 in SLVT), from the net three levels above the leaf
+buffers at the top and from the net of the clock port in ``u_sw``, ahead of its root buffer. This clocks
+the SRAMs ahead of the flip-flops, which meets their 50 ps hold with few delay cells.
 
 The plan's pre-placed trunk on M6 and M7, with the tree builder below a tap for each region, was built
 and not kept. The builder does not balance the trees below separate taps against each other, which left

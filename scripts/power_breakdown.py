@@ -604,6 +604,7 @@ def main():
     parser = argparse.ArgumentParser(description="Break the sign-off power of each level down by group, unit, "
                                      "buffer cause and SRAM.")
     parser.add_argument("--tables", required=True, help="reStructuredText file to write")
+    parser.add_argument("--run", default="", help="name of the sign-off run, for the title")
     parser.add_argument("--csv", required=True, help="CSV file to write")
     parser.add_argument("--level", nargs="+", action="append", required=True, metavar="ARG",
                         help="NAME SIGNOFF_DIR LIMITS_TOML NETLIST [STAGE=]DEF ..., the DEFs in flow order and "
@@ -612,7 +613,9 @@ def main():
 
     levels = [load_level(spec) for spec in args.level]
     totals = {level["name"]: level["figures"]["power_mw"] for level in levels}
-    lines = ["Power breakdown", "===============", ""]
+    title = f"Power breakdown of run {args.run}" if args.run else "Power breakdown"
+    lines = [title, "=" * len(title), "",
+             "Written by scripts/power_breakdown.py from the sign-off reports and stage layouts of the run.", ""]
     records = []
     for level in levels:
         fixed, partition = check_total(level, {key: value for key, value in totals.items() if key != level["name"]})
