@@ -2,20 +2,21 @@ name,figure,value
 jessamine_pbuf,bench_lines_per_cycle,3.456
 jessamine_pbuf,bench_read_latency_cycles,6
 jessamine_pbuf,bench_write_lines_per_cycle,3.044
-jessamine_pbuf,cell_area_um2,7033.33
+jessamine_pbuf,cell_area_um2,5946.42
 jessamine_pbuf,core_area_um2,38061.5
 jessamine_pbuf,die_area_um2,40144.9
 jessamine_pbuf,die_aspect,1.6
-jessamine_pbuf,excepted_endpoints,2178
+jessamine_pbuf,excepted_endpoints,2232
 jessamine_pbuf,exceptions,19
-jessamine_pbuf,hold_slack_ns,0.0076
+jessamine_pbuf,hold_slack_ns,0.008033
 jessamine_pbuf,max_delays_ns,1
 jessamine_pbuf,period_ns,1
-jessamine_pbuf,power_mw,83.7226
-jessamine_pbuf,setup_slack_ns,0.060926
-jessamine_pbuf,synth_cells,34221
-jessamine_pbuf,timed_endpoints,56240
-jessamine_pbuf,wire_length_um,506018
+jessamine_pbuf,power_mw,62.223
+jessamine_pbuf,register_clock_power_mw,8.71962
+jessamine_pbuf,setup_slack_ns,0.039952
+jessamine_pbuf,synth_cells,24269
+jessamine_pbuf,timed_endpoints,56585
+jessamine_pbuf,wire_length_um,490262
 jessamine_pbuf_eco1,bench_lines_per_cycle,3.456
 jessamine_pbuf_eco1,bench_read_latency_cycles,6
 jessamine_pbuf_eco1,bench_write_lines_per_cycle,3.044
@@ -33,21 +34,19 @@ jessamine_pbuf_eco1,setup_slack_ns,0.060926
 jessamine_pbuf_eco1,synth_cells,34302
 jessamine_pbuf_eco1,timed_endpoints,56240
 jessamine_pbuf_eco1,wire_length_um,506027
-pbuf_sw,bench_lines_per_cycle,3.456
-pbuf_sw,bench_read_latency_cycles,6
-pbuf_sw,bench_write_lines_per_cycle,3.044
-pbuf_sw,cell_area_um2,1068.15
+pbuf_sw,cell_area_um2,965.735
 pbuf_sw,core_area_um2,9782.45
 pbuf_sw,die_area_um2,9861.91
 pbuf_sw,excepted_endpoints,0
 pbuf_sw,exceptions,4
-pbuf_sw,hold_slack_ns,0.007818
+pbuf_sw,hold_slack_ns,0.007415
 pbuf_sw,period_ns,1
-pbuf_sw,power_mw,28.4369
-pbuf_sw,setup_slack_ns,0.02028
-pbuf_sw,synth_cells,5549
-pbuf_sw,timed_endpoints,6596
-pbuf_sw,wire_length_um,191674
+pbuf_sw,power_mw,26.6778
+pbuf_sw,register_clock_power_mw,0.969762
+pbuf_sw,setup_slack_ns,0.026951
+pbuf_sw,synth_cells,4477
+pbuf_sw,timed_endpoints,6612
+pbuf_sw,wire_length_um,180901
 pbuf_sw_eco1,cell_area_um2,1068.15
 pbuf_sw_eco1,core_area_um2,9782.45
 pbuf_sw_eco1,die_area_um2,9861.91
