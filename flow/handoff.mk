@@ -13,11 +13,12 @@ HANDOFF_LEVELS := pbuf_sw jessamine_pbuf
 # run_stage sets the level's own constraints after the settings that it is given, which once replaced the
 # mode's in every abstract, so these sessions set their constraints themselves.
 # 1: level, 2: script, 3: log name, 4: further settings
+# 1: level, 2: script, 3: log name, 4: further settings, 5: tool (the layout tool unless given)
 define handoff_session
 @mkdir -p $(call level_dir,$(1))/handoff
 LEVEL=$(1) BUILD_DIR=$(call level_dir,$(1)) THREADS=$(LAYOUT_THREADS) STAGE=final \
   BLOCK_LEFS="$($(1)_BLOCK_LEFS)" BLOCK_LIBS="$($(1)_BLOCK_LIBS)" $(4) \
-  $(LAYOUT) $(2) 2>&1 | tee $(call level_dir,$(1))/handoff/$(3).log
+  $(or $(5),$(LAYOUT)) $(2) 2>&1 | tee $(call level_dir,$(1))/handoff/$(3).log
 endef
 
 # Timing abstracts of the top, one for each mode and corner, each in a session of its own
@@ -47,12 +48,15 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(c
 
 # Stand-alone constraints of each level, mode and corner
 # The port budgets of the constraints count from the sign-off command's mean clock arrival, which integration
-# does not have, so each corner's tree resolves them to fixed delays.
+# does not have, so each corner's tree resolves them to fixed delays. The stand-alone timer resolves them from
+# the final netlist, as the integrator's does: the layout tool and OpenROAD chose other reference registers
+# near the mean once most flip-flops sat behind clock gates, 2.3 and 1.1 ps away.
 define handoff_sdc
 $(call level_dir,$(1))/handoff/$(1).$(2).$(3).sdc: $(call level_dir,$(1))/final.def $(call level_dir,$(1))/handoff/$(1)_$(3).spef \
   $(wildcard constraints/*.sdc) flow/handoff/sdc.tcl $(FLOW_COMMON) $(subst _SS.lib,_$(3).lib,$($(1)_BLOCK_LIBS))
 	$$(call handoff_session,$(1),flow/handoff/sdc.tcl,sdc_$(2)_$(3),CORNER=$(3) MODE=$(2) \
-	  SDC_FILE=constraints/$(1).$(2).sdc SPEF_FILE=$(call level_dir,$(1))/handoff/$(1)_$(3).spef OUTPUT_FILE=$$@)
+	  SDC_FILE=constraints/$(1).$(2).sdc SPEF_FILE=$(call level_dir,$(1))/handoff/$(1)_$(3).spef OUTPUT_FILE=$$@,\
+	  $$(HANDOFF_TIMER))
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$($(level)_HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(eval $(call handoff_sdc,$(level),$(mode),$(corner))))))

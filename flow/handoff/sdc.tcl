@@ -1,7 +1,21 @@
 # Stand-alone constraints of one mode and corner
 
-source [file join [file dirname [info script]] .. load.tcl]
-load_stage final
+source [file join [file dirname [info script]] .. settings.tcl]
+
+# Read the final netlist as the integrator's timer does
+# The mean clock arrival picks the reference register, and OpenROAD's timer picked another one than the
+# stand-alone timer, 1 ps away, once most flip-flops sat behind clock gates.
+foreach lib $corner_libs {
+  read_liberty $lib
+}
+foreach macro $macro_names {
+  read_liberty $platform_dir/lib/NLDM/$macro.lib
+}
+foreach lib [split [expr {[info exists ::env(BLOCK_LIBS)] ? $::env(BLOCK_LIBS) : ""}]] {
+  read_liberty [string map [list _SS.lib _$corner.lib] $lib]
+}
+read_verilog $build_dir/final.v
+link_design $level
 
 set mode $::env(MODE)
 set sdc_file $::env(SDC_FILE)
