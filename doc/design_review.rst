@@ -13,7 +13,8 @@ had only the requirements, the plan and that description, before the patch was c
 marked R5, and each of them passes on the ECO's layout (run ``eco1_record``). The power recovery of
 release 1.2 adds clock gates in front of register groups and six SRAMs. It was reviewed from its change
 description in the same way, before the RTL was written, and those rows are marked R6. The last column
-names the test or run that covers the row. Every row up to R5 passes on the released designs of releases
+names the test or run that covers the row. Rows R1 to R6 pass on release 1.2 (run ``release_1_2_record``
+and the project's checks on its final netlists). Every row up to R5 passes on the released designs of releases
 1.0 and 1.1 (release run ``release_1``, run ``eco1_record``, and the project's checks on the same final
 netlists, recorded in ``runs/``).
 

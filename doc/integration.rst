@@ -8,18 +8,17 @@ supply (VDD), a switched supply (VDD_SW) for banks 4 to 7 in the partition ``u_s
 (VSS). The pins, registers and protocols are specified in the jessamine-pbuf interface document, and the
 design in the jessamine-pbuf specification.
 
-The figures in these notes come from the layouts built at commit ceac13b and from sign-off run
-``signoff_4`` on them (see ``runs/``). Each table names the run or the command that made it, and you get
-the current figures by running that command on a new layout. Release 1.1 is release 1.0 with ECO 1, which
-changes one gate of the top's APB register file (``runs/eco1.rst``). Its worst setup and hold slack in every
-mode and corner, its ports, pins and clock tree are those of release 1.0, so the tables below hold for it.
-Run ``eco1_record`` gives its own figures.
+The notes describe release 1.2. Release 1.2 keeps release 1.1's function, pins, outline, grid, bumps and
+port budgets, and clocks register groups and six SRAMs through clock gates (``runs/power_recovery.rst``).
+Each table names the run or the command that made it. Tables of the clock, the IR drop and the timing
+come from run ``release_1_2_record`` and its layouts. The bump and pin tables come from the layouts of
+commit ceac13b (release 1.0), which the frozen floorplan has kept since. You get the current figures by
+running the named command on a new layout.
 
 Hand-off views
 --------------
 
-You build the views with ``make handoff-views``. It takes them from the final layouts of both levels, the
-top's from ECO 1 (``HANDOFF_TOP_DIR=build/layout/jessamine_pbuf`` gives release 1.0's),
+You build the views with ``make handoff-views``. It takes them from the final layouts of both levels,
 writes them to ``build/handoff/`` and lists each file with its checksum in ``SHA256SUMS``. ``make
 handoff-check`` reads each view back in KLayout and the timer, and compares the port timing of each
 abstract with that of the full netlist at the same corner (``runs/handoff_views.rst``).
@@ -125,7 +124,7 @@ power, the power at which the grid is analysed. The drops of the two levels add 
 nominal voltage, so the whole budget lies between the pads and the cells. The drop in the package, the
 bumps and the board is outside it, and you must budget it at chip level.
 
-.. list-table:: Static IR drop at streaming power, run signoff_4
+.. list-table:: Static IR drop at streaming power, run release_1_2_record
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -134,20 +133,20 @@ bumps and the board is outside it, and you must budget it at chip level.
      - ``u_sw`` (at most 0.4%)
      - Both levels (at most 2.4%)
    * - VDD
-     - 1.502%
+     - 1.136%
      - not present
-     - 1.502%
+     - 1.136%
    * - VDD_SW
-     - 1.396%
-     - 0.226%
-     - 1.623%
+     - 1.310%
+     - 0.254%
+     - 1.564%
    * - VSS
-     - 1.197%
-     - 0.340%
-     - 1.537%
+     - 1.111%
+     - 0.392%
+     - 1.503%
 
 Each sum adds the unrounded drops of the two sign-off reports, as the project's IR check (``make checks``)
-does. The streaming workload draws 83.7 mW at TT in the same run, 28.4 mW of it in ``u_sw`` on VDD_SW.
+does. The streaming workload draws 62.2 mW at TT in the same run, 26.7 mW of it in ``u_sw`` on VDD_SW.
 The power and the drop are estimates, because the SRAM power is the stated 3 mW for each data bank and
 1 mW for each page-table macro, and because the activity comes from a simulation without cell delays.
 
@@ -210,12 +209,14 @@ flip-flop of both levels to at most 350 ps, and the skew over them to at most 80
 The branch into ``u_sw`` passes the domain clock gate, an ICGx4 in SLVT that is placed in the top beside
 the clock and reset pins of ``u_sw``. These pins are in the middle of the partition's west edge, between
 its pins of ports 0 and 1. The top's SRAM clock pins hang on the tree three levels above the leaf buffers,
-and those of ``u_sw`` on the root of its own tree, so every SRAM is clocked ahead of the flip-flops.
+through their own clock gates, and those of ``u_sw`` on the net of its clock pin, so every SRAM is clocked
+ahead of the flip-flops. About 70% of the flip-flops are clocked through one of 117 clock gates (109 at
+the top, 8 in ``u_sw``), which ``scan_en`` opens in shift.
 
 Neighbouring slices balance to the mean clock arrival at the top's registers, and every port budget of the
 slice counts from that mean (see Port budgets). The tables give the arrivals from the clock pin for each
-mode and corner, as ``make clock-latency`` measures them on the final layouts of commit ceac13b with the
-parasitics of run ``signoff_4``. The command runs one timer session of two threads for each mode and
+mode and corner, as ``make clock-latency`` measures them on the final layouts of run
+``release_1_2_record`` with that run's parasitics. The command runs one timer session of two threads for each mode and
 corner, about a minute each, so ``make -j2 clock-latency`` stays within four threads. Each arrival is the
 midpoint of the early and the late arrival, which sheds the 5% derates. The columns are as follows.
 
@@ -230,33 +231,33 @@ midpoint of the early and the late arrival, which sheds the 5% derates. The colu
 
 In func_swoff the domain clock is stopped, so only the top's registers are measured.
 
-``clk``, from ``make clock-latency`` on the layouts of commit ceac13b (ps):
+``clk``, from ``make clock-latency`` on the layouts of run ``release_1_2_record`` (ps):
 
 ==========  ======  =====  =====  =====  ====  =====  =====  =======  ==============  ====
 Mode        Corner  Mean   Min    Max    Skew  Late   Top    u_sw     SRAM            Slew
 ==========  ======  =====  =====  =====  ====  =====  =====  =======  ==============  ====
-func        SS      242.3  216.0  258.4  42.4  277.8  244.8  223.1    175.2 to 211.4  35.5
-func        TT      185.4  163.9  196.7  32.8  211.1  187.1  172.4    133.8 to 164.2  23.3
-func        FF      154.2  135.9  163.4  27.5  174.4  155.4  144.9    111.0 to 138.3  17.4
-func_swoff  SS      244.8  231.4  258.4  27.0  277.8  244.8  stopped  175.2 to 194.3  35.5
-func_swoff  TT      187.1  176.8  196.7  20.0  211.1  187.1  stopped  133.8 to 147.9  23.3
-func_swoff  FF      155.4  146.9  163.4  16.4  174.4  155.4  stopped  111.0 to 121.7  17.4
-scan_shift  SS      242.3  216.0  258.4  42.4  277.8  244.8  223.1    175.2 to 211.4  35.5
-scan_shift  TT      185.4  163.9  196.7  32.8  211.1  187.1  172.4    133.8 to 164.2  23.3
-scan_shift  FF      154.2  135.9  163.4  27.5  174.4  155.4  144.9    111.0 to 138.3  17.4
+func        SS      268.0  232.7  290.3  57.7  313.0  271.7  240.5    193.6 to 218.6  36.5
+func        TT      207.1  177.7  226.8  49.1  244.0  210.0  185.1    150.6 to 170.5  23.9
+func        FF      174.0  148.1  192.3  44.2  206.8  176.4  155.6    126.7 to 144.4  17.9
+func_swoff  SS      271.7  253.5  290.3  36.9  313.0  271.7  stopped  204.0 to 218.6  36.5
+func_swoff  TT      210.0  194.9  226.8  31.9  244.0  210.0  stopped  155.9 to 170.5  23.9
+func_swoff  FF      176.4  162.9  192.3  29.4  206.8  176.4  stopped  129.6 to 144.4  17.9
+scan_shift  SS      268.0  232.7  290.3  57.7  313.0  271.7  240.5    193.6 to 218.6  36.5
+scan_shift  TT      207.1  177.7  226.8  49.1  244.0  210.0  185.1    150.6 to 170.5  23.9
+scan_shift  FF      174.0  148.1  192.3  44.2  206.8  176.4  155.6    126.7 to 144.4  17.9
 ==========  ======  =====  =====  =====  ====  =====  =====  =======  ==============  ====
 
 ``pclk`` reaches the 90 flip-flops of the APB slave, its synchronizers and its reset synchronizer, all in
 the top. Its arrivals are the same in every mode.
 
-``pclk``, from ``make clock-latency`` on the layouts of commit ceac13b (ps):
+``pclk``, from ``make clock-latency`` on the layouts of run ``release_1_2_record`` (ps):
 
 ======  =====  =====  =====  =====  =====  =====
 Corner  Mean   Min    Max    Skew   Late   Slew
 ======  =====  =====  =====  =====  =====  =====
-SS      58.2   57.7   58.9   1.2    64.4   29.9
-TT      43.8   43.2   44.5   1.3    48.5   19.8
-FF      35.9   35.2   36.6   1.4    39.6   14.9
+SS      58.3   57.8   58.7   0.9    64.2   30.8
+TT      43.8   43.3   44.4   1.1    48.2   20.3
+FF      35.8   35.2   36.5   1.2    39.5   15.3
 ======  =====  =====  =====  =====  =====  =====
 
 The top's mean agrees with the mean arrivals in the top's sign-off report to 0.1 ps. The project's clock
@@ -269,7 +270,7 @@ Every budget counts from the mean clock arrival at the top's registers, given in
 input budget is the time that your logic may take from the clock edge at that mean to the slice's pin, and
 an output budget is the time that it may take from the pin to the next edge at that mean. If your
 registers are balanced to the same mean, the budgets are your own path delays. Seen from the clock
-pin, each budget is shifted by the mean arrival of its corner (244.8 ps for ``clk`` at SS), and the
+pin, each budget is shifted by the mean arrival of its corner (271.7 ps for ``clk`` at SS), and the
 stand-alone SDC of each corner states that shift.
 
 .. list-table:: Port budgets of the functional modes, from the constraints and the sign-off limits
@@ -320,8 +321,8 @@ keep their functional budgets there, and every scan port gets 4 ns at each end, 
 The minimum input and output delay of every port is 0 for hold. The inside figure is what remains of the
 cycle after the budget and the setup uncertainty (30 ps on ``clk`` and 300 ps on ``pclk``). The block was
 timed with each input driven by a BUFx2_ASAP7_75t_R and each output loaded with 4 fF. In sign-off the
-registers behind the ``clk`` ports are clocked within 13.6 ps of the mean at SS (run ``signoff_4``, against
-50 ps allowed), so each of them sees its budget to within that amount.
+registers behind the ``clk`` ports are clocked within 18.2 ps of the mean at SS (run
+``release_1_2_record``, against 50 ps allowed), so each of them sees its budget to within that amount.
 
 ``rst_n`` and ``presetn`` are asynchronous. Their assertion is bounded to one ``clk`` cycle into their
 synchronizers, and their release is not timed, so you can drive them from any reset tree. ``test_mode``
@@ -432,7 +433,7 @@ Scan and test mode
 The slice has 12 scan chains. No chain crosses a supply domain or a clock, and the 8 reset synchronizer
 flip-flops are left out of the chains. Chains 0 to 7 return their data inverted.
 
-.. list-table:: Scan chains, final netlists of commit ceac13b
+.. list-table:: Scan chains, final netlists of run release_1_2_record
    :header-rows: 1
    :widths: 14 12 30 14 30
 
@@ -464,7 +465,8 @@ flip-flops are left out of the chains. Chains 0 to 7 return their data inverted.
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The lengths are those of the chain files that the
 layout writes, and the scan shift check of the project found the same lengths and the inversions when it
-shifted a pattern through every chain of the final netlists.
+shifted a pattern through every chain of the final netlists. ``scan_en`` opens every clock gate, so each
+flip-flop is clocked in every shift cycle whatever its gate's functional enable holds.
 
 For a scan test, hold ``test_mode`` high for the whole test, power VDD_SW and wait for ``sw_pwr_ack``
 before you shift. In test mode ``sw_pwr_req`` is forced high, the domain clock runs, and the clamps are

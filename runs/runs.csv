@@ -31,3 +31,8 @@ eco1_record_sw,pbuf_sw_eco1,signoff,20.3,0.0,7.8,0,0,1068,8042,eco1.rst
 eco1_record_top,jessamine_pbuf_eco1,signoff,60.9,0.0,7.6,0,0,7033,50593,eco1.rst
 release_1_1_sw,pbuf_sw_eco1,signoff,20.3,0.0,7.8,0,0,1068,8042,eco1.rst
 release_1_1_top,jessamine_pbuf_eco1,signoff,60.9,0.0,7.6,0,0,7033,50593,eco1.rst
+power_trial_sw_1,pbuf_sw,signoff,29.5,0.0,4.2,0,0,955,6249,power_recovery.rst
+power_trial_sw_2,pbuf_sw,signoff,18.3,0.0,7.1,0,0,948,6249,power_recovery.rst
+power_trial_top,jessamine_pbuf,signoff,76.6,0.0,6.4,0,1,5919,33512,power_recovery.rst
+release_1_2_record_sw,pbuf_sw,signoff,27.0,0.0,7.4,0,0,966,6208,power_recovery.rst
+release_1_2_record_top,jessamine_pbuf,signoff,40.0,0.0,8.0,0,0,5946,34835,power_recovery.rst
