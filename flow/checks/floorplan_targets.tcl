@@ -436,7 +436,10 @@ if {$level eq "jessamine_pbuf"} {
   set area [expr {$area + [placed_area [[$partition_db getChip] getBlock]]}]
   set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
   set utilization [expr {100.0 * $area / $core_area}]
-  check [near $utilization 53 3] "flat utilization [format %.1f $utilization]% against 53%"
+  # The die was sized for 53% at RTL freeze and is frozen; the power recovery of release 1.2 left fewer cells
+  # in it, so the placed cells may fill less of it, never more.
+  check [expr {$utilization >= 45 && $utilization <= 56}] \
+    "flat utilization [format %.1f $utilization]% within 45% to 56% (53% at RTL freeze)"
 
   check [expr {[lsort [dict keys $banks]] eq {0 1 2 3} && [llength $tables] == 2 && $partition ne ""}] \
     "banks 0 to 3, two page tables and u_sw present"
