@@ -5,7 +5,10 @@ Release 1.1 met every target at 83.7 mW on the sign-off workload (random-page st
 TT corner, ``clk`` at 1 GHz). Release 1.2 is a new implementation from the RTL with the same function,
 clock, outline, pins, port budgets and bench, and 62.2 mW on the same workload. Every figure below comes
 from run ``release_1_2_record`` (``make signoff SIGNOFF_FLAGS=--record``) unless it names another run;
-release 1.1's come from run ``eco1_record``. The full tables are ``runs/power_breakdown_1_1.rst`` and
+release 1.1's come from run ``eco1_record``. Run ``release_1_2`` (``SIGNOFF_FLAGS=--release`` from a clean
+checkout of commit a367c78 with an empty ``build/``, 55 minutes) gave SIGNOFF PASS at both levels with
+every figure equal to the record, and the project's checks, the RTL equivalence, the gate mutants and the
+hand-off read-back passed in it. The full tables are ``runs/power_breakdown_1_1.rst`` and
 ``runs/power_breakdown_1_2.rst``, written by ``scripts/power_breakdown.py`` from sign-off's instance table,
 activity and configuration with the stage layouts, and checked to add up to sign-off's ``power_mw``.
 

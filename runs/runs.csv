@@ -36,3 +36,5 @@ power_trial_sw_2,pbuf_sw,signoff,18.3,0.0,7.1,0,0,948,6249,power_recovery.rst
 power_trial_top,jessamine_pbuf,signoff,76.6,0.0,6.4,0,1,5919,33512,power_recovery.rst
 release_1_2_record_sw,pbuf_sw,signoff,27.0,0.0,7.4,0,0,966,6208,power_recovery.rst
 release_1_2_record_top,jessamine_pbuf,signoff,40.0,0.0,8.0,0,0,5946,34835,power_recovery.rst
+release_1_2_sw,pbuf_sw,signoff,27.0,0.0,7.4,0,0,966,6208,power_recovery.rst
+release_1_2_top,jessamine_pbuf,signoff,40.0,0.0,8.0,0,0,5946,34835,power_recovery.rst
