@@ -85,12 +85,16 @@ synth: $(SYNTH_DIR)/pbuf_sw.v $(SYNTH_DIR)/jessamine_pbuf.v
 
 LEVELS := pbuf_sw jessamine_pbuf
 
+# Sign-off configurations of the 1.2 GHz grade
+CONFIG_pbuf_sw := pbuf_sw_1g2
+CONFIG_jessamine_pbuf := jessamine_pbuf_1g2
+
 # Sign-off bench on the sources
 .PHONY: bench $(addprefix bench-,$(LEVELS))
 bench: $(addprefix bench-,$(LEVELS))
 
 $(addprefix bench-,$(LEVELS)): bench-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/$(CONFIG_$*).toml --only lock,design,bench
 
 # Checks of the placed top
 # The placed top fails on a constraint that matches nothing, an unconstrained endpoint, an illegal macro or an
@@ -119,10 +123,10 @@ equiv-jessamine_pbuf: $(BUILD)/equiv/jessamine_pbuf/proved
 early: early-pbuf_sw early-jessamine_pbuf
 
 early-pbuf_sw: $(SYNTH_DIR)/pbuf_sw.v
-	$(SIGNOFF) run signoff/pbuf_sw.toml --early $(or $(wildcard $(BUILD)/layout/pbuf_sw/placed.def),$<)
+	$(SIGNOFF) run signoff/$(CONFIG_pbuf_sw).toml --early $(or $(wildcard $(BUILD)/layout/pbuf_sw/placed.def),$<)
 
 early-jessamine_pbuf: $(SYNTH_DIR)/jessamine_pbuf.v
-	$(SIGNOFF) run signoff/jessamine_pbuf.toml --early $(or $(wildcard $(BUILD)/layout/jessamine_pbuf/placed.def),$<)
+	$(SIGNOFF) run signoff/$(CONFIG_jessamine_pbuf).toml --early $(or $(wildcard $(BUILD)/layout/jessamine_pbuf/placed.def),$<)
 
 # Whole sign-off
 # Both levels are rebuilt to GDS first, since the command builds nothing itself, and the partition before the
@@ -134,8 +138,8 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff: handoff-views pictures
-	$(SIGNOFF) run signoff/pbuf_sw.toml $(SIGNOFF_FLAGS)
-	$(SIGNOFF) run signoff/jessamine_pbuf.toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/$(CONFIG_pbuf_sw).toml $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/$(CONFIG_jessamine_pbuf).toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks
 	$(MAKE) --no-print-directory rtl-equiv rtl-equiv-broken gate-mutants
 	$(MAKE) --no-print-directory -j4 handoff-check
@@ -148,7 +152,7 @@ CI_STEPS := $(addprefix ci-function-,$(LEVELS)) gate-tests gate-mutants \
 
 .PHONY: ci $(addprefix ci-function-,$(LEVELS))
 $(addprefix ci-function-,$(LEVELS)): ci-function-%:
-	$(SIGNOFF) run signoff/$*.toml --only $(CI_FUNCTION)
+	$(SIGNOFF) run signoff/$(CONFIG_$*).toml --only $(CI_FUNCTION)
 
 ci:
 	@mkdir -p $(BUILD)/ci

@@ -126,10 +126,10 @@ check-slvt-broken: $(CHECK_SW_NETLIST)
 # A % in a parasitics path stands for the corner.
 CHECK_FLAT_TOP_NETLIST ?= $(BUILD)/layout/jessamine_pbuf/final.v
 CHECK_FLAT_SW_NETLIST ?= $(BUILD)/layout/pbuf_sw/final.v
-CHECK_TOP_SPEF ?= $(BUILD)/signoff/jessamine_pbuf/parasitics/%.spef
-CHECK_SW_SPEF ?= $(BUILD)/signoff/pbuf_sw/parasitics/%.spef
-CHECK_TOP_REPORT ?= $(BUILD)/signoff/jessamine_pbuf/report.json
-CHECK_SW_REPORT ?= $(BUILD)/signoff/pbuf_sw/report.json
+CHECK_TOP_SPEF ?= $(BUILD)/signoff/jessamine_pbuf_1g2/parasitics/%.spef
+CHECK_SW_SPEF ?= $(BUILD)/signoff/pbuf_sw_1g2/parasitics/%.spef
+CHECK_TOP_REPORT ?= $(BUILD)/signoff/jessamine_pbuf_1g2/report.json
+CHECK_SW_REPORT ?= $(BUILD)/signoff/pbuf_sw_1g2/report.json
 CHECK_TOP_DEF ?= $(BUILD)/layout/jessamine_pbuf/final.def
 CHECK_SW_DEF ?= $(BUILD)/layout/pbuf_sw/final.def
 CHECK_SW_LEF ?= $(BUILD)/layout/pbuf_sw/pbuf_sw.lef

@@ -8,15 +8,15 @@ set apb_edge [at_mean_arrival pclk]
 # Engine ports
 set engine_inputs [get_ports {eng*_req_valid eng*_req_opcode* eng*_req_context* eng*_req_offset* eng*_req_wdata*}]
 set engine_outputs [get_ports {eng*_req_ready eng*_rsp_valid eng*_rsp_status* eng*_rsp_rdata*}]
-set_input_delay {*}$core_edge -max 450 $engine_inputs
+set_input_delay {*}$core_edge -max 375 $engine_inputs
 set_input_delay {*}$core_edge -min 0 $engine_inputs
-set_output_delay {*}$core_edge -max 500 $engine_outputs
+set_output_delay {*}$core_edge -max 417 $engine_outputs
 set_output_delay {*}$core_edge -min 0 $engine_outputs
 
 # Power handshake
-set_input_delay {*}$core_edge -max 400 [get_ports sw_pwr_ack]
+set_input_delay {*}$core_edge -max 334 [get_ports sw_pwr_ack]
 set_input_delay {*}$core_edge -min 0 [get_ports sw_pwr_ack]
-set_output_delay {*}$core_edge -max 400 [get_ports sw_pwr_req]
+set_output_delay {*}$core_edge -max 334 [get_ports sw_pwr_req]
 set_output_delay {*}$core_edge -min 0 [get_ports sw_pwr_req]
 
 # APB

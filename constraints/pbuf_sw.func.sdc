@@ -1,7 +1,7 @@
 # pbuf_sw, functional mode
 
 # Domain clock at the partition pin
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period 833.3 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 

@@ -6,10 +6,10 @@ BUILD ?= build
 CLOSURE_DIR ?= $(BUILD)/closure-paths
 CLOSURE_TOP_NETLIST ?= $(BUILD)/layout/jessamine_pbuf/final.v
 CLOSURE_SW_NETLIST ?= $(BUILD)/layout/pbuf_sw/final.v
-CLOSURE_TOP_SPEF ?= $(BUILD)/signoff/jessamine_pbuf/parasitics/%.spef
-CLOSURE_SW_SPEF ?= $(BUILD)/signoff/pbuf_sw/parasitics/%.spef
-CLOSURE_TOP_REPORT ?= $(BUILD)/signoff/jessamine_pbuf/report.json
-CLOSURE_SW_REPORT ?= $(BUILD)/signoff/pbuf_sw/report.json
+CLOSURE_TOP_SPEF ?= $(BUILD)/signoff/jessamine_pbuf_1g2/parasitics/%.spef
+CLOSURE_SW_SPEF ?= $(BUILD)/signoff/pbuf_sw_1g2/parasitics/%.spef
+CLOSURE_TOP_REPORT ?= $(BUILD)/signoff/jessamine_pbuf_1g2/report.json
+CLOSURE_SW_REPORT ?= $(BUILD)/signoff/pbuf_sw_1g2/report.json
 jessamine_pbuf_CLOSURE_REPORT = $(CLOSURE_TOP_REPORT)
 pbuf_sw_CLOSURE_REPORT = $(CLOSURE_SW_REPORT)
 

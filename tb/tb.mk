@@ -43,7 +43,7 @@ bench-runs: $(BENCH_DIR)/obj/pbuf_tb
 	$(call run_bench,$(BENCH_DIR)/obj/pbuf_tb,$(BENCH_RUNS),)
 
 # Partition bench, whose runs stand in the partition's sign-off configuration
-SW_BENCH_CONFIG ?= signoff/pbuf_sw.toml
+SW_BENCH_CONFIG ?= signoff/pbuf_sw_1g2.toml
 SW_BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pbuf_sw.json"))["files"]))')
 SW_BENCH_FILES := tb/pbuf_tb_pkg.sv tb/pbuf_sw_monitor.sv tb/pbuf_sw_tb.sv
 SW_BENCH_RUNS = $(shell python3 -c 'import sys, tomllib; config = tomllib.load(open(sys.argv[1], "rb")); \

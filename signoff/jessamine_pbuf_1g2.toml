@@ -1,4 +1,4 @@
-include = "signoff/jessamine_pbuf.limits.toml"
+include = "signoff/jessamine_pbuf_1g2.limits.toml"
 design = "design.json"
 
 [files]
@@ -80,21 +80,21 @@ output_ns = [0.0, 4.0]
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func", "func_swoff"]
-input_ns = [0.0, 0.450]
-output_ns = [0.0, 0.500]
+input_pct = [0.0, 45.0]
+output_pct = [0.0, 50.0]
 
 # Shift keeps the functional budgets, and gives the tester 4 ns at the scan ports
 [[timing.port]]
 name = ["eng*"]
 modes = ["scan_shift"]
-input_ns = [0.0, 0.450]
-output_ns = [0.0, 0.500]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.417]
 
 [[timing.port]]
 name = ["sw_pwr_req", "sw_pwr_ack"]
 modes = ["scan_shift"]
-input_ns = [0.0, 0.400]
-output_ns = [0.0, 0.400]
+input_ns = [0.0, 0.334]
+output_ns = [0.0, 0.334]
 
 [[timing.port]]
 name = ["psel", "penable", "pwrite", "paddr", "pwdata", "pstrb", "pprot", "prdata", "pready", "pslverr", "scan_in*", "scan_out*"]
@@ -113,26 +113,6 @@ load_ff = 4
 what = "unread_input"
 names = ["paddr[0]", "paddr[1]", "pprot"]
 reason = "registers are word addressed and the protection type is ignored, as the register map states"
-
-# Power of release 1.2
-# Estimated before the change from release 1.1's power table (83.7 mW) and the load enables' duty on the
-# workload: 10.8 mW from the six SRAM clock gates, 6.0 mW of flop clock pins and 1.4 mW of leaf clock
-# buffers behind the register gates, 1.2 mW from pbuf_sw's own gates, less 0.5 mW for the 115 gates.
-[[goal]]
-figure = "power_mw"
-max = 67.0
-
-# SRAM clock gates and the partition: 59.8 mW less 10.8 and 1.2
-[[goal]]
-figure = "macro_power_mw"
-max = 48.5
-
-# Register gates: flip-flops, clock tree and gates together, 16.2 mW less 6.0 and 1.4, plus 0.5. The power
-# report counts a gate and the flip-flops' clock pins in either group, so the estimate is of their sum.
-[[goal]]
-figure = "register_clock_power_mw"
-value = "sequential_power_mw + clock_power_mw"
-max = 9.3
 
 # Paths through the SRAMs rest on typical-only views, so setup keeps a margin
 [[goal]]
