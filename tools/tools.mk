@@ -21,4 +21,4 @@ EQUIVALENCE = tools/equiv.sh $(1) $(2) $(3) $(4) "$(5)" "$(6)" $(7)
 TEST ?= workload
 .PHONY: bench-four-state
 bench-four-state: build/bench/bench.f
-	$(SIMULATE) -f $< --top pbuf_tb --seed 1 +test=$(TEST) +period_ns=1 2>&1 | tee build/bench/four_state_$(TEST).log
+	$(SIMULATE) -f $< --top pbuf_tb --seed 1 +test=$(TEST) +period_ns=0.8333 2>&1 | tee build/bench/four_state_$(TEST).log
