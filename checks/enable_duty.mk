@@ -12,7 +12,7 @@ DUTY_PYTHON ?= python3
 # Compile and start as the bench runs do, with unknown values drawn at random
 DUTY_VERILATE := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
   --x-assign unique --x-initial unique
-DUTY_START := +period_ns=1 +verilator+seed+1 +verilator+rand+reset+1 +verilator+quiet
+DUTY_START := +period_ns=0.8333 +verilator+seed+1 +verilator+rand+reset+1 +verilator+quiet
 DUTY_MODELS := tb/pbuf_kit_models.sv tb/fakeram_256x128.sv
 
 .PHONY: FORCE enable-duty enable-duty-top enable-duty-partition enable-duty-broken

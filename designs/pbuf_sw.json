@@ -10,8 +10,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 1.0,
-      "target_ns": 1.0
+      "period_ns": 0.8333,
+      "target_ns": 0.8333
     }
   ],
   "reset": {

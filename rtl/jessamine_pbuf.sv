@@ -100,8 +100,8 @@ module jessamine_pbuf
   logic [NUM_PORTS-1:0]                   free_ready;
   logic [FREE_SLOTS-1:0]                  pend_valid;
   logic [FREE_SLOTS-1:0][TAG_BITS-1:0]    pend_tag;
-  logic                                   shoot_valid;
-  logic [PPAGE_BITS-1:0]                  shoot_ppage;
+  logic [NUM_PORTS-1:0]                   shoot_valid;
+  logic [NUM_PORTS-1:0][PPAGE_BITS-1:0]   shoot_ppage;
   logic                                   init_done;
   logic [6:0]                             free_lower;
   logic [6:0]                             free_upper;
@@ -227,8 +227,8 @@ module jessamine_pbuf
       .free_ready   (free_ready[k]),
       .pend_valid   (pend_valid),
       .pend_tag     (pend_tag),
-      .shoot_valid  (shoot_valid),
-      .shoot_ppage  (shoot_ppage),
+      .shoot_valid  (shoot_valid[k]),
+      .shoot_ppage  (shoot_ppage[k]),
       .bank_req     (port_bank_req[k]),
       .bank_sel     (port_bank_sel[k]),
       .bank_gnt     (port_bank_gnt[k]),

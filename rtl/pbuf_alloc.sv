@@ -21,8 +21,8 @@ module pbuf_alloc
   input  logic [NUM_PORTS*VPAGE_BITS-1:0]  free_vpage,
   output logic [FREE_SLOTS-1:0]            pend_valid,
   output logic [FREE_SLOTS*TAG_BITS-1:0]   pend_tag,
-  output logic                             shoot_valid,
-  output logic [PPAGE_BITS-1:0]            shoot_ppage,
+  output logic [NUM_PORTS-1:0]             shoot_valid,
+  output logic [NUM_PORTS*PPAGE_BITS-1:0]  shoot_ppage,
 
   output logic                             table_write,
   output logic [PT_ADDR_BITS-1:0]          table_addr,
@@ -103,6 +103,7 @@ module pbuf_alloc
   logic [PT_WORD_BITS-1:0] u_word;
   logic [PPAGE_BITS-1:0]   u_page;
   logic                    u_shoot;
+  logic                    shoot_next;
   logic [SLOT_BITS-1:0]    u_slot;
   logic                    release_valid;
   logic [SLOT_BITS-1:0]    release_slot;
@@ -116,10 +117,12 @@ module pbuf_alloc
     end else begin
       u_valid <= update_valid;
       u_free <= update_valid && update_free;
-      u_shoot <= update_valid && update_free && update_shoot;
+      u_shoot <= shoot_next;
       release_valid <= u_valid && u_free;
     end
   end
+
+  assign shoot_next = update_valid && update_free && update_shoot;
 
   // Clock the update fields only when an update arrives
   logic update_clk;
@@ -138,6 +141,31 @@ module pbuf_alloc
     u_slot <= head;
   end
 
+  // Copy the shootdown for each port
+  // Each port's caches and T stage compare the page, so one register fanned
+  // out to all four ports set the clock. Every copy loads the original's next
+  // value under the same clock, gate and reset, and a port reads its page only
+  // while its flag is set, which is never before the first load.
+  for (genvar k = 0; k < NUM_PORTS; k++) begin : gen_shoot
+    logic                  flag;
+    logic [PPAGE_BITS-1:0] page;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        flag <= 1'b0;
+      end else begin
+        flag <= shoot_next;
+      end
+    end
+
+    always_ff @(posedge update_clk) begin
+      page <= update_page;
+    end
+
+    assign shoot_valid[k] = flag;
+    assign shoot_ppage[k*PPAGE_BITS +: PPAGE_BITS] = page;
+  end
+
   always_ff @(posedge clk) begin
     if (u_valid) begin
       release_slot <= u_slot;
@@ -147,8 +175,6 @@ module pbuf_alloc
   assign table_write = clearing || u_valid;
   assign table_addr = clearing ? clear_addr : u_addr;
   assign table_wdata = clearing ? '0 : u_word;
-  assign shoot_valid = u_shoot;
-  assign shoot_ppage = u_page;
 
   // Queue pointers and slots
   always_ff @(posedge clk) begin

@@ -72,6 +72,8 @@ module pbuf_port
   logic [OFFSET_BITS-1:0]  queue_offset [QUEUE_DEPTH];
   logic [LINE_BITS-1:0]    queue_wdata [QUEUE_DEPTH];
   logic [QUEUE_DEPTH-1:0]  queue_head;
+  logic [QUEUE_DEPTH-1:0]  queue_head_next;
+  logic [QUEUE_DEPTH-1:0]  tag_head;
   logic [QUEUE_DEPTH-1:0]  queue_tail;
   logic [COUNT_BITS-1:0]   queue_count;
   logic [COUNT_BITS-1:0]   queue_count_next;
@@ -84,6 +86,7 @@ module pbuf_port
   logic [CONTEXT_BITS-1:0] head_context;
   logic [OFFSET_BITS-1:0]  head_offset;
   logic [LINE_BITS-1:0]    head_wdata;
+  logic [VPAGE_BITS-1:0]   head_vpage;
   logic [TAG_BITS-1:0]     head_tag;
 
   // T register
@@ -191,17 +194,23 @@ module pbuf_port
     end
   end
 
+  // Advance the head
+  // tag_head is a copy of queue_head that selects only the head's tag, since
+  // the one pointer selecting every field of the head set the lookup's clock.
+  // Both load the same next value under the same reset.
+  assign queue_head_next = pop ? {queue_head[QUEUE_DEPTH-2:0], queue_head[QUEUE_DEPTH-1]} : queue_head;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_head <= QUEUE_DEPTH'(1);
+      tag_head <= QUEUE_DEPTH'(1);
       queue_tail <= QUEUE_DEPTH'(1);
       queue_count <= '0;
       ready_q <= 1'b0;
       count_accept <= 1'b0;
     end else begin
-      if (pop) begin
-        queue_head <= {queue_head[QUEUE_DEPTH-2:0], queue_head[QUEUE_DEPTH-1]};
-      end
+      queue_head <= queue_head_next;
+      tag_head <= queue_head_next;
 
       if (push) begin
         queue_tail <= {queue_tail[QUEUE_DEPTH-2:0], queue_tail[QUEUE_DEPTH-1]};
@@ -217,17 +226,19 @@ module pbuf_port
   always_comb begin
     head_opcode = '0;
     head_context = '0;
+    head_vpage = '0;
     head_offset = '0;
     head_wdata = '0;
     for (int i = 0; i < QUEUE_DEPTH; i++) begin
       head_opcode |= queue_opcode[i] & {2{queue_head[i]}};
-      head_context |= queue_context[i] & {CONTEXT_BITS{queue_head[i]}};
+      head_context |= queue_context[i] & {CONTEXT_BITS{tag_head[i]}};
+      head_vpage |= queue_offset[i][OFFSET_BITS-1 -: VPAGE_BITS] & {VPAGE_BITS{tag_head[i]}};
       head_offset |= queue_offset[i] & {OFFSET_BITS{queue_head[i]}};
       head_wdata |= queue_wdata[i] & {LINE_BITS{queue_head[i]}};
     end
   end
 
-  assign head_tag = {head_context, head_offset[OFFSET_BITS-1 -: VPAGE_BITS]};
+  assign head_tag = {head_context, head_vpage};
   assign t_tag = {t_context, t_offset[OFFSET_BITS-1 -: VPAGE_BITS]};
 
   // Look up the queue head
@@ -236,7 +247,7 @@ module pbuf_port
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .lookup_context (head_context),
-    .lookup_vpage   (head_offset[OFFSET_BITS-1 -: VPAGE_BITS]),
+    .lookup_vpage   (head_vpage),
     .lookup_hit     (lookup_hit),
     .lookup_ppage   (lookup_ppage),
     .fill_valid     (fill_mapped),

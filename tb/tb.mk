@@ -8,7 +8,7 @@ BENCH_FILES = $(shell python3 -c 'import json; print(" ".join(json.load(open("de
 # are the ones that sign-off takes as the macros' models.
 BENCH_MODELS := tb/pbuf_kit_models.sv tb/fakeram7_256x32.sv tb/fakeram_256x128.sv
 BENCH_RUNS = $(shell python3 -c 'import json; print("\n".join(a.replace(" ", ":") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
-BENCH_PERIOD := +period_ns=1
+BENCH_PERIOD := +period_ns=0.8333
 BENCH_JOBS := 4
 
 # Unknown values are drawn as sign-off draws them
