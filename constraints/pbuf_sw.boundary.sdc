@@ -5,13 +5,15 @@ source /opt/signoff/sdc.tcl
 set domain_edge [at_mean_arrival clk]
 
 # Issue, grant, reset and scan inputs
-# The issue buses cross the die from the ports and arbiters, so the top keeps 458 ps of the cycle.
+# The issue buses cross the die from the ports and arbiters. The top keeps 420 ps of the cycle, split from the
+# top's placed paths at 833 ps.
 set boundary_inputs [get_ports {p*_issue_* bank_grant_q* rst_n scan_in*}]
-set_input_delay {*}$domain_edge -max 458 $boundary_inputs
+set_input_delay {*}$domain_edge -max 420 $boundary_inputs
 set_input_delay {*}$domain_edge -min 0 $boundary_inputs
 
 # Return data and scan outputs
-# The return data passes the clamps before it crosses the die, so the top keeps 500 ps of the cycle.
+# The return data passes the clamps before it crosses the die. The top keeps 380 ps of the cycle, split from the
+# top's placed paths at 833 ps.
 set boundary_outputs [get_ports {p*_return_data* scan_out*}]
-set_output_delay {*}$domain_edge -max 500 $boundary_outputs
+set_output_delay {*}$domain_edge -max 380 $boundary_outputs
 set_output_delay {*}$domain_edge -min 0 $boundary_outputs

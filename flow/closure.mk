@@ -55,3 +55,25 @@ closure-paths: $(CLOSURE_DIR)/summary.txt
 clock-branches: $(BUILD)/layout/pbuf_sw/cts.def $(BUILD)/layout/jessamine_pbuf/cts.def
 	$(call run_stage,pbuf_sw,flow/clock_branches.tcl,clock_branches,STAGE=cts)
 	$(call run_stage,jessamine_pbuf,flow/clock_branches.tcl,clock_branches,STAGE=cts)
+
+# Endpoint classes at global route
+# Each level's clock tree stage is routed globally and every endpoint under the threshold is sorted into its
+# path class, with the slack at each partition pin beside it for the partition's budgets.
+ENDPOINT_THRESHOLD_PS ?= 100
+ENDPOINT_DIR ?= $(BUILD)/endpoints
+
+.PHONY: endpoint-classes $(addprefix endpoint-classes-,pbuf_sw jessamine_pbuf)
+endpoint-classes: endpoint-classes-pbuf_sw endpoint-classes-jessamine_pbuf
+
+$(addprefix endpoint-classes-,pbuf_sw jessamine_pbuf): endpoint-classes-%: $(BUILD)/layout/%/held.def
+	@mkdir -p $(ENDPOINT_DIR)
+	$(call run_stage,$*,flow/endpoint_slack.tcl,endpoint_slack,STAGE=held SLACK_THRESHOLD_PS=$(ENDPOINT_THRESHOLD_PS) \
+	  ENDPOINT_FILE=$(ENDPOINT_DIR)/$*_endpoints.tsv BOUNDARY_FILE=$(ENDPOINT_DIR)/$*_boundary.tsv)
+	python3 scripts/endpoint_classes.py $(ENDPOINT_DIR)/$*_endpoints.tsv --level $* --worst 3 \
+	  | tee $(ENDPOINT_DIR)/$*_classes.txt
+
+# Partition budgets from both levels' pin slacks
+.PHONY: boundary-budgets
+boundary-budgets: endpoint-classes
+	python3 scripts/boundary_budgets.py $(ENDPOINT_DIR)/pbuf_sw_boundary.tsv $(ENDPOINT_DIR)/jessamine_pbuf_boundary.tsv \
+	  --constraints constraints/pbuf_sw.boundary.sdc | tee $(ENDPOINT_DIR)/boundary_budgets.txt

@@ -34,8 +34,8 @@ reason = "chains 10 and 11 are stitched by location after the first global place
 # Boundary budgets of the partition, with the top's buffers as drivers and loads
 [[timing.port]]
 name = ["*"]
-input_ns = [0.0, 0.458]
-output_ns = [0.0, 0.500]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.380]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 4
 
