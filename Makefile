@@ -66,6 +66,7 @@ synth: $(SYNTH_DIR)/pbuf_sw.v $(SYNTH_DIR)/jessamine_pbuf.v
 # Testbench runs outside sign-off, and the tests of the clock gates' enables
 -include tb/tb.mk
 -include tb/gate_tests.mk
+-include tb/copy_checks.mk
 
 # Netlist checks of the project's own
 -include checks/checks.mk
@@ -146,7 +147,7 @@ signoff: handoff-views pictures
 
 # Continuous integration
 CI_FUNCTION := lock,design,bench,coverage,mutants
-CI_STEPS := $(addprefix ci-function-,$(LEVELS)) gate-tests gate-mutants \
+CI_STEPS := $(addprefix ci-function-,$(LEVELS)) gate-tests gate-mutants copy-checks copy-checks-broken \
   synth views-pbuf_sw place-jessamine_pbuf check-placed-jessamine_pbuf equiv-jessamine_pbuf $(addprefix early-,$(LEVELS)) \
   layout-ci
 
