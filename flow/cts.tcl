@@ -158,6 +158,38 @@ foreach pin $sram_pins {
     [format %.1f [expr {$best_distance / 1000.0}]] um away, through [$buffer getName]"
 }
 
+# Keep each root buffer off the end of its row
+# The straps beside a macro halo touch no row, so a rail's last few microns
+# are fed from one side only. At 1.2 GHz the partition's root buffer sat at
+# such an end beside an SRAM and dropped 4.2 mV on VSS, against 0.2 mV on
+# average. Two strap pitches into the row it draws from straps on both sides.
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_0_* [$inst getName]]} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$box yMin] < [$row_box yMin] || [$box yMin] >= [$row_box yMax] ||
+        [$box xMin] < [$row_box xMin] || [$box xMin] >= [$row_box xMax]} {
+      continue
+    }
+    set inset [expr {int($root_row_inset * 1000)}]
+    set x [$box xMin]
+    if {$x - [$row_box xMin] < $inset} {
+      set x [expr {[$row_box xMin] + $inset}]
+    } elseif {[$row_box xMax] - [$box xMax] < $inset} {
+      set x [expr {[$row_box xMax] - $inset - [$box dx]}]
+    }
+    set old_x [$box xMin]
+    if {$x != $old_x} {
+      $inst setLocation $x [$box yMin]
+      puts "root buffer [$inst getName] moved [format %.2f [expr {($x - $old_x) / 1000.0}]] um from its row's end"
+    }
+    break
+  }
+}
+
 # Time ports against the built tree
 # The port budgets count from the mean clock arrival at the registers, so the
 # constraints are read again now that the tree exists.

@@ -60,6 +60,9 @@ set clock_cluster_size 20
 set clock_cluster_diameter 40
 set sram_clock_buffer BUFx4_ASAP7_75t_SL
 
+# A root buffer keeps two M5 strap pitches from the end of its row
+set root_row_inset 5.4
+
 
 # The SRAM clocks are taken this many levels above the leaf buffers, about
 # 50 ps ahead of the registers at the top. The partition's tree has only three
