@@ -70,6 +70,7 @@ synth: $(SYNTH_DIR)/pbuf_sw.v $(SYNTH_DIR)/jessamine_pbuf.v
 
 # Netlist checks of the project's own
 -include checks/checks.mk
+-include checks/spare_cells.mk
 
 # Protocol models
 -include model/model.mk

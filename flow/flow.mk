@@ -52,7 +52,7 @@ $(LAYOUT_DIR)/$(1)/floorplan.def: $(STAMP_DIR)/floorplan_$(1).sum
 
 $(STAMP_DIR)/place_$(1).sum: FORCE | $(LAYOUT_DIR)/$(1)/floorplan.def $($(1)_BLOCK_LIBS)
 	$$(call write_stamp,$(LAYOUT_DIR)/$(1)/floorplan.def $($(1)_SDC_FILES) $($(1)_BLOCK_LIBS) \
-	  $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl)
+	  $(FLOW_COMMON) flow/place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl)
 
 $(LAYOUT_DIR)/$(1)/placed.def: $(STAMP_DIR)/place_$(1).sum
 	$$(call run_stage,$(1),flow/place.tcl,place)

@@ -53,6 +53,30 @@ set scan_stripe_height 10.0
 set place_density 0.62
 set place_pad 1
 
+# Spare cells
+# Each group holds the gates and flip-flops that the design review fixes and
+# ECO 1 called for, in the base flavor. ASAP7's only rising-edge flip-flop
+# with a Q output is DFFHQx4, which the cell choice bars, so the spare
+# flip-flop is DFFHQNx1 like the design's own.
+set spare_prefix spare
+set spare_group {
+  INVx1_ASAP7_75t_R 2
+  BUFx2_ASAP7_75t_R 1
+  NAND2x1_ASAP7_75t_R 1
+  NOR2x1_ASAP7_75t_R 1
+  AND2x2_ASAP7_75t_R 1
+  AOI21x1_ASAP7_75t_R 1
+  AOI211x1_ASAP7_75t_R 1
+  OAI21x1_ASAP7_75t_R 1
+  AO22x1_ASAP7_75t_R 1
+  XOR2x1_ASAP7_75t_R 1
+  DFFHQNx1_ASAP7_75t_R 2
+  ICGx1_ASAP7_75t_R 1
+}
+set spare_sequential {^(DFF|ICG)}
+set spare_tie TIELOx1_ASAP7_75t_R
+set spare_pitch [dict get {jessamine_pbuf 25 pbuf_sw 30} $level]
+
 # Clock tree
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}

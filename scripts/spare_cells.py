@@ -1,0 +1,360 @@
+#!/usr/bin/env python3
+"""Spare cells of a final layout"""
+
+import argparse
+import math
+import re
+import sys
+from collections import Counter, defaultdict
+
+CHECK = "spare-cells"
+TIE_MASTER = re.compile(r"^TIE(LO|HI)x\d+_")
+UNCOUNTED_MASTER = re.compile(r"^(FILLER|TAPCELL|DECAP)")
+
+
+class LayoutError(Exception):
+    pass
+
+
+def arguments():
+    parser = argparse.ArgumentParser(description="List the spare cells of a final DEF, check their ties, outputs and "
+                                     "supplies, and measure how far each kind is from every point of the rows.")
+    parser.add_argument("--def", dest="def_file", required=True, help="final DEF of the level")
+    parser.add_argument("--list", required=True, help="spare list that the placement stage wrote")
+    parser.add_argument("--lef", action="append", required=True, help="cell LEF, once for each file")
+    parser.add_argument("--prefix", default="spare")
+    parser.add_argument("--power", required=True, help="supply net of the level's cells")
+    parser.add_argument("--ground", default="VSS")
+    parser.add_argument("--max-distance", type=float, required=True,
+                        help="largest allowed distance in um from a point of the rows to a spare of each kind")
+    parser.add_argument("--sample", type=float, default=2.0, help="pitch in um of the sampled points")
+    return parser.parse_args()
+
+
+def read_lefs(paths):
+    """Pin directions and uses, sizes of every macro, and the site height."""
+    masters = {}
+    site_height = None
+    for path in paths:
+        master = None
+        pin = None
+        in_site = False
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] == "SITE" and len(words) == 2:
+                    in_site = True
+                elif in_site and words[0] == "SIZE":
+                    site_height = float(words[3])
+                    in_site = False
+                elif words[0] == "MACRO":
+                    master = {"pins": {}, "uses": {}, "size": None}
+                    masters[words[1]] = master
+                elif master is not None and words[0] == "SIZE" and pin is None:
+                    master["size"] = (float(words[1]), float(words[3]))
+                elif master is not None and words[0] == "PIN":
+                    pin = words[1]
+                    master["pins"][pin] = None
+                    master["uses"][pin] = "SIGNAL"
+                elif pin is not None and words[0] == "DIRECTION":
+                    master["pins"][pin] = words[1]
+                elif pin is not None and words[0] == "USE":
+                    master["uses"][pin] = words[1]
+                elif pin is not None and words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+    if not masters or site_height is None:
+        raise LayoutError("the LEF files hold no macros or no site")
+    return masters, site_height
+
+
+def read_spare_list(path):
+    spares = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            words = line.split()
+            if len(words) != 5:
+                raise LayoutError(f"{path}:{number}: expected name, master, group, x and y, found {line.strip()!r}")
+            spares[words[0]] = {"master": words[1], "group": int(words[2])}
+    if not spares:
+        raise LayoutError(f"{path} lists no spare cells")
+    return spares
+
+
+def statements(path):
+    """DEF statements as (section, words); the words of a net stop at its first option."""
+    section = None
+    words = []
+    cut = False
+    with open(path) as handle:
+        for line in handle:
+            if not words:
+                head = line.split(maxsplit=1)
+                if not head:
+                    continue
+                if head[0] == "END":
+                    if section is not None and len(head) > 1 and head[1].split()[0] == section:
+                        section = None
+                        continue
+                    if section is None:
+                        continue
+                if section is None and head[0] in ("COMPONENTS", "NETS", "SPECIALNETS", "PINS", "VIAS",
+                                                   "BLOCKAGES", "GROUPS", "REGIONS", "NONDEFAULTRULES",
+                                                   "PROPERTYDEFINITIONS", "FILLS", "STYLES", "SCANCHAINS"):
+                    section = head[0]
+                    continue
+            stripped = line.rstrip()
+            if not cut:
+                if section in ("NETS", "SPECIALNETS") and " + " in f" {stripped} ":
+                    words.extend(f" {stripped} ".split(" + ", 1)[0].split())
+                    cut = True
+                else:
+                    words.extend(stripped.split())
+            if stripped.endswith(";"):
+                if words and words[-1] == ";":
+                    words.pop()
+                yield section, words
+                words = []
+                cut = False
+    if words:
+        raise LayoutError(f"{path} ends inside a statement")
+
+
+def connections(words):
+    """Pairs (instance, pin) of a net statement."""
+    pairs = []
+    index = 2
+    while index < len(words):
+        if words[index] != "(" or index + 3 >= len(words) or words[index + 3] != ")":
+            raise LayoutError(f"unexpected connection in net statement: {' '.join(words)[:200]}")
+        pairs.append((words[index + 1], words[index + 2]))
+        index += 4
+    return pairs
+
+
+def read_def(path, prefix):
+    layout = {"units": None, "rows": [], "components": {}, "nets": {}, "supplies": {}}
+    sections = set()
+    for section, words in statements(path):
+        if not words:
+            continue
+        if section is not None:
+            sections.add(section)
+        if section is None:
+            if words[0] == "UNITS":
+                layout["units"] = int(words[3])
+            elif words[0] == "ROW":
+                if len(words) < 13 or words[6] != "DO" or words[9] != "1":
+                    raise LayoutError(f"unexpected ROW statement: {' '.join(words)}")
+                layout["rows"].append((int(words[3]), int(words[4]), int(words[7]), int(words[11])))
+        elif section == "COMPONENTS":
+            if words[0] != "-" or len(words) < 3:
+                raise LayoutError(f"unexpected component: {' '.join(words)[:200]}")
+            place = None
+            for status in ("PLACED", "FIXED", "COVER"):
+                if status in words:
+                    at = words.index(status)
+                    place = (int(words[at + 2]), int(words[at + 3]))
+            layout["components"][words[1]] = {"master": words[2], "place": place}
+        elif section == "NETS":
+            if words[0] != "-" or len(words) < 2:
+                raise LayoutError(f"unexpected net: {' '.join(words)[:200]}")
+            if prefix not in " ".join(words[2:]):
+                continue
+            layout["nets"][words[1]] = connections(words)
+        elif section == "SPECIALNETS":
+            if words[0] != "-" or len(words) < 2:
+                raise LayoutError(f"unexpected special net: {' '.join(words)[:200]}")
+            for instance, pin in connections(words):
+                if layout["supplies"].get((instance, pin), words[1]) != words[1]:
+                    raise LayoutError(f"pin {instance}/{pin} is on two supply nets")
+                layout["supplies"][(instance, pin)] = words[1]
+    for needed in ("COMPONENTS", "NETS", "SPECIALNETS"):
+        if needed not in sections:
+            raise LayoutError(f"{path} has no {needed} section")
+    if layout["units"] is None or not layout["rows"]:
+        raise LayoutError(f"{path} has no UNITS or no ROW statements")
+    return layout
+
+
+def distance(first, second):
+    """Distance in DEF units between the origins of two placed components."""
+    if first["place"] is None or second["place"] is None:
+        return math.inf
+    return math.hypot(first["place"][0] - second["place"][0], first["place"][1] - second["place"][1])
+
+
+def supply_of(layout, instance, pin):
+    return layout["supplies"].get((instance, pin), layout["supplies"].get(("*", pin)))
+
+
+def sample_points(layout, site_height, pitch):
+    units = layout["units"]
+    height = round(site_height * units)
+    step = max(1, round(pitch * units))
+    rows = defaultdict(list)
+    for x, y, count, site_step in layout["rows"]:
+        rows[y].append((x, x + count * site_step))
+    points = []
+    low = min(rows)
+    high = max(rows) + height
+    for y in range(low + step // 2, high, step):
+        row_y = low + (y - low) // height * height
+        for left, right in rows.get(row_y, []):
+            for x in range(left + step // 2, right, step):
+                points.append((x / units, y / units))
+    if not points:
+        raise LayoutError("no sampled point lies in a row")
+    return points
+
+
+def main():
+    options = arguments()
+    failures = []
+
+    def fail(message):
+        failures.append(message)
+        if len(failures) <= 30:
+            print(f"FAIL: {message}")
+
+    masters, site_height = read_lefs(options.lef)
+    expected = read_spare_list(options.list)
+    print(f"{CHECK}: {len(expected)} spares expected from {options.list}")
+    print(f"{CHECK}: reading {options.def_file}")
+    layout = read_def(options.def_file, options.prefix)
+    components = layout["components"]
+    units = layout["units"]
+
+    # Match the spares of the layout with the list
+    present = {}
+    for name, component in components.items():
+        if name.startswith(f"{options.prefix}_") and not TIE_MASTER.match(component["master"]):
+            present[name] = component
+    for name, entry in sorted(expected.items()):
+        if name not in present:
+            fail(f"spare {name} ({entry['master']}) is missing from the layout")
+        elif present[name]["master"] != entry["master"]:
+            fail(f"spare {name} is a {present[name]['master']}, listed as {entry['master']}")
+        elif present[name]["place"] is None:
+            fail(f"spare {name} is not placed")
+    for name in sorted(set(present) - set(expected)):
+        fail(f"cell {name} ({present[name]['master']}) carries the spare prefix but is not on the list")
+
+    # Map every pin on a net that touches a spare
+    pin_net = {}
+    for net, pairs in layout["nets"].items():
+        for instance, pin in pairs:
+            pin_net[(instance, pin)] = net
+
+    # Check the ties, the open outputs and the supplies of each spare
+    ties = set()
+    tie_loads = Counter()
+    tie_spans = []
+    for name in sorted(set(present) & set(expected)):
+        master_name = present[name]["master"]
+        master = masters.get(master_name)
+        if master is None:
+            fail(f"spare {name}: master {master_name} is in none of the LEF files")
+            continue
+        for pin, direction in sorted(master["pins"].items()):
+            use = master["uses"][pin]
+            if use in ("POWER", "GROUND"):
+                wanted = options.power if use == "POWER" else options.ground
+                supply = supply_of(layout, name, pin)
+                if supply != wanted:
+                    fail(f"spare {name}: supply pin {pin} is on {supply}, not {wanted}")
+                continue
+            net = pin_net.get((name, pin))
+            if direction == "INPUT":
+                if net is None:
+                    fail(f"spare {name}: input {pin} is floating")
+                    continue
+                drivers = []
+                for instance, other_pin in layout["nets"][net]:
+                    if instance == "PIN":
+                        drivers.append(f"port {other_pin}")
+                        continue
+                    other = components.get(instance)
+                    if other is None:
+                        raise LayoutError(f"net {net} names the unknown instance {instance}")
+                    other_master = masters.get(other["master"])
+                    if other_master and other_master["pins"].get(other_pin) == "OUTPUT":
+                        drivers.append((instance, other["master"]))
+                tie_drivers = [driver for driver in drivers if isinstance(driver, tuple) and
+                               TIE_MASTER.match(driver[1])]
+                if len(drivers) != 1 or len(tie_drivers) != 1:
+                    described = ", ".join(driver if isinstance(driver, str) else f"{driver[0]} ({driver[1]})"
+                                          for driver in drivers) or "nothing"
+                    fail(f"spare {name}: input {pin} on net {net} is driven by {described}, not by one tie cell")
+                else:
+                    ties.add(tie_drivers[0][0])
+                    tie_loads[tie_drivers[0][0]] += 1
+                    tie_spans.append(distance(components[tie_drivers[0][0]], present[name]))
+            elif direction == "OUTPUT":
+                if net is not None and len(layout["nets"][net]) > 1:
+                    loads = [f"{instance}/{other_pin}" for instance, other_pin in layout["nets"][net]
+                             if (instance, other_pin) != (name, pin)]
+                    fail(f"spare {name}: output {pin} drives {', '.join(loads[:4])}")
+            else:
+                fail(f"spare {name}: pin {pin} has the unexpected direction {direction}")
+    for tie in sorted(ties):
+        for pin, use in masters[components[tie]["master"]]["uses"].items():
+            if use in ("POWER", "GROUND"):
+                wanted = options.power if use == "POWER" else options.ground
+                supply = supply_of(layout, tie, pin)
+                if supply != wanted:
+                    fail(f"tie {tie}: supply pin {pin} is on {supply}, not {wanted}")
+
+    # Count the spares by kind among the level's cells
+    cells = sum(1 for component in components.values()
+                if component["master"] in masters and not UNCOUNTED_MASTER.match(component["master"]))
+    kinds = Counter(component["master"] for component in present.values())
+    groups = len({entry["group"] for entry in expected.values()})
+    others = cells - len(present) - len(ties)
+    print(f"{CHECK}: {len(present)} spares in {groups} groups with {len(ties)} tie cells, among {cells} cells "
+          f"(spares {100.0 * len(present) / others:.2f}% of the other {others})")
+    if ties:
+        print(f"{CHECK}: most spare inputs on one tie cell {max(tie_loads.values())}, farthest tie from its "
+              f"spare {max(tie_spans) / units:.1f} um")
+    print(f"{CHECK}: {'kind':26s} {'count':>5s} {'farthest (um)':>13s}  at")
+
+    # Measure the farthest point of the rows from each kind
+    points = sample_points(layout, site_height, options.sample)
+    centres = defaultdict(list)
+    for name, component in present.items():
+        if component["place"] is None or component["master"] not in masters:
+            continue
+        width, height = masters[component["master"]]["size"]
+        centres[component["master"]].append((component["place"][0] / units + width / 2,
+                                             component["place"][1] / units + height / 2))
+    for kind in sorted(kinds):
+        farthest = 0.0
+        where = None
+        for x, y in points:
+            nearest = min(math.hypot(x - spare_x, y - spare_y) for spare_x, spare_y in centres[kind])
+            if nearest > farthest:
+                farthest = nearest
+                where = (x, y)
+        print(f"{CHECK}: {kind:26s} {kinds[kind]:5d} {farthest:13.1f}  ({where[0]:.1f}, {where[1]:.1f})")
+        if farthest > options.max_distance:
+            fail(f"a point of the rows at ({where[0]:.1f}, {where[1]:.1f}) um is {farthest:.1f} um from the "
+                 f"nearest {kind}, over {options.max_distance} um")
+    print(f"{CHECK}: {len(points)} points sampled every {options.sample} um over the rows")
+
+    if len(failures) > 30:
+        print(f"{CHECK}: {len(failures) - 30} more failures not shown")
+    print(f"{CHECK}: {len(failures)} failed")
+    print(f"{CHECK}: {'FAIL' if failures else 'PASS'}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (LayoutError, OSError, ValueError, IndexError, KeyError) as error:
+        print(f"FAIL: {error}")
+        print(f"{CHECK}: FAIL")
+        sys.exit(1)
