@@ -132,8 +132,8 @@ early-jessamine_pbuf: $(SYNTH_DIR)/jessamine_pbuf.v
 
 # Whole sign-off
 # Both levels are rebuilt to GDS first, since the command builds nothing itself, and the partition before the
-# top, whose synthesis reads the partition's slow view. The equivalence with release 1.1's RTL takes that
-# release's sources from the repository's history. A release first records the figures
+# top, whose synthesis reads the partition's slow view. The equivalence with releases 1.1's and 1.2's RTL
+# takes their sources from the repository's history. A release first records the figures
 # (SIGNOFF_FLAGS=--record), commits runs/signoff.csv and then runs again with SIGNOFF_FLAGS=--release, since a
 # release compares its figures with the committed record.
 SIGNOFF_FLAGS ?=
@@ -143,7 +143,7 @@ signoff: handoff-views pictures
 	$(SIGNOFF) run signoff/$(CONFIG_pbuf_sw).toml $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/$(CONFIG_jessamine_pbuf).toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks
-	$(MAKE) --no-print-directory rtl-equiv rtl-equiv-broken gate-mutants
+	$(MAKE) --no-print-directory rtl-equiv rtl-equiv-broken gate-mutants copy-checks spare-check spare-check-broken
 	$(MAKE) --no-print-directory -j4 handoff-check
 
 # Continuous integration

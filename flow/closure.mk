@@ -77,3 +77,19 @@ $(addprefix endpoint-classes-,pbuf_sw jessamine_pbuf): endpoint-classes-%: $(BUI
 boundary-budgets: endpoint-classes
 	python3 scripts/boundary_budgets.py $(ENDPOINT_DIR)/pbuf_sw_boundary.tsv $(ENDPOINT_DIR)/jessamine_pbuf_boundary.tsv \
 	  --constraints constraints/pbuf_sw.boundary.sdc | tee $(ENDPOINT_DIR)/boundary_budgets.txt
+
+# Power of both levels by group, unit, SRAM and the stage that inserted each buffer
+# POWER_RUN names the sign-off run in the tables' title.
+POWER_RUN ?= $(notdir $(CURDIR))
+POWER_TABLES ?= $(BUILD)/power/power_breakdown.rst
+POWER_STAGES = $(foreach stage,placed cts held routed eco,$(stage)=$(BUILD)/layout/$(1)/$(stage).def) \
+  $(BUILD)/layout/$(1)/final.def
+
+.PHONY: power-breakdown
+power-breakdown:
+	@mkdir -p $(dir $(POWER_TABLES))
+	python3 scripts/power_breakdown.py --tables $(POWER_TABLES) --csv $(POWER_TABLES:.rst=.csv) --run $(POWER_RUN) \
+	  --level pbuf_sw $(BUILD)/signoff/pbuf_sw_1g2 signoff/pbuf_sw_1g2.limits.toml $(BUILD)/layout/pbuf_sw/final.v \
+	  $(call POWER_STAGES,pbuf_sw) \
+	  --level jessamine_pbuf $(BUILD)/signoff/jessamine_pbuf_1g2 signoff/jessamine_pbuf_1g2.limits.toml \
+	  $(BUILD)/layout/jessamine_pbuf/final.v $(call POWER_STAGES,jessamine_pbuf)

@@ -16,8 +16,8 @@ import sys
 # The first rule that matches both names wins, so the narrow ones come first.
 # Names are flat: instance paths joined by dots, registers with their pin.
 TOP_RULES = [
-    ("scan shift", r"^scan_in", r".*"),
-    ("scan shift", r".*", r"^scan_out"),
+    ("scan ports, functional mode", r"^scan_in", r".*"),
+    ("scan ports, functional mode", r".*", r"^scan_out"),
     ("APB crossing bounds", r"^(u_apb\.|psel|penable|pwrite|paddr|pwdata|pstrb|pprot|presetn|rst_n$|u_apb_reset)", r".*"),
     ("APB crossing bounds", r"^u_regs\.(ack_q|rdata_q|error_q)", r"^(u_apb\.|prdata|pready|pslverr)"),
     ("APB crossing bounds", r".*", r"^(prdata|pready|pslverr)"),
@@ -47,8 +47,8 @@ TOP_RULES = [
 ]
 
 PARTITION_RULES = [
-    ("scan shift", r"^scan_in", r".*"),
-    ("scan shift", r".*", r"^scan_out"),
+    ("scan ports, functional mode", r"^scan_in", r".*"),
+    ("scan ports, functional mode", r".*", r"^scan_out"),
     ("partition inputs", r"^(p\d_issue_|bank_grant_q|rst_n)", r".*"),
     ("SRAM read into the return path", r"^u_bank\d\.u_sram", r".*"),
     ("partition outputs", r".*", r"^p\d_return_data"),
