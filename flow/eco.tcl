@@ -100,6 +100,7 @@ puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells adde
 global_route -end_incremental -congestion_report_file $build_dir/congestion_eco.rpt
 detailed_route -output_drc $build_dir/eco_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 \
   -droute_end_iter $route_iterations
+route_until_clean $build_dir/eco_drc.rpt
 check_antennas
 
 # Report the repaired timing on new extraction

@@ -114,3 +114,68 @@ proc read_constraints {} {
   source $::platform_dir/setRC.tcl
   set_dont_use $::dont_use
 }
+
+# Route again until the router's report is clean
+# The router can end with a few violations that its own rounds do not clear.
+# Each round clears the wires of the nets in the report and of every net on a
+# cell within a micron of a marker, and routes them again. A layout that is
+# still not clean after three rounds stops the flow.
+proc route_until_clean {report} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= 3} {incr round} {
+    set source [open $report]
+    set text [read $source]
+    close $source
+    set names [dict create]
+    set markers {}
+    foreach line [split $text \n] {
+      foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+        dict set names $name 1
+      }
+      if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line match x0 y0 x1 y1]} {
+        lappend markers [list $x0 $y0 $x1 $y1]
+      }
+    }
+    if {[llength $markers] == 0} {
+      puts "route: clean"
+      return
+    }
+    foreach marker $markers {
+      lassign $marker x0 y0 x1 y1
+      set x0 [expr {int(($x0 - 1.0) * 1000)}]
+      set y0 [expr {int(($y0 - 1.0) * 1000)}]
+      set x1 [expr {int(($x1 + 1.0) * 1000)}]
+      set y1 [expr {int(($y1 + 1.0) * 1000)}]
+      foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$box xMax] < $x0 || [$box xMin] > $x1 || [$box yMax] < $y0 || [$box yMin] > $y1} {
+          continue
+        }
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set names [$net getName] 1
+          }
+        }
+      }
+    }
+    puts "route: round $round routes [dict size $names] nets again around [llength $markers] violations"
+    global_route -start_incremental
+    foreach name [dict keys $names] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $report -bottom_routing_layer M1 -top_routing_layer M7 \
+      -droute_end_iter $::route_iterations
+  }
+  set source [open $report]
+  set left [regexp -all {violation type} [read $source]]
+  close $source
+  if {$left > 0} {
+    error "route: $left violations left after three rounds, see $report"
+  }
+  puts "route: clean"
+}

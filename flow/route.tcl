@@ -34,6 +34,7 @@ global_route -end_incremental -congestion_report_file $build_dir/congestion_repa
 # Route in detail
 detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer M1 -top_routing_layer M7 \
   -droute_end_iter $route_iterations
+route_until_clean $build_dir/route_drc.rpt
 check_antennas
 
 save_stage routed
