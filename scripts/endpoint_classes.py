@@ -34,7 +34,7 @@ TOP_RULES = [
     ("bank arbitration and crossbar", r".*", r"^(u_arb|gen_arb|u_bank\d)"),
     ("bank arbitration and crossbar", r"^(u_arb|gen_arb)", r".*"),
     ("shootdown compare", r"^u_alloc\.(shoot|u_page|page_q|gen_shoot)", r"^gen_port\[\d\]\.u_port\."),
-    ("translation lookup", r"^gen_port\[\d\]\.u_port\.", r"^gen_port\[\d\]\.u_port\.(t_|u_tcache|gen_slot|queue|issue|ready_q|count_)"),
+    ("translation lookup", r"^gen_port\[\d\]\.u_port\.", r"^gen_port\[\d\]\.u_port\.(t_|u_tcache|gen_slot|queue|tag_head|issue|ready_q|count_)"),
     ("port into the allocator or walk", r"^gen_port\[\d\]\.u_port\.", r"^(u_alloc|u_walk)\."),
     ("allocator or walk into the ports", r"^(u_alloc|u_walk)\.", r"^gen_port\[\d\]\.u_port\."),
     ("allocator", r"^u_alloc\.", r"^u_alloc\."),
