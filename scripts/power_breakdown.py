@@ -126,7 +126,7 @@ def read_activity(path):
 
 
 def read_netlist(path):
-    pattern = re.compile(r"\s+([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\($")
+    pattern = re.compile(r"\s+([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
     names = set()
     ended = False
     with open_input(path) as handle:
