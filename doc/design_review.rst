@@ -12,8 +12,10 @@ acknowledge from ``rst_n`` to the APB side's reset. It was reviewed from its des
 had only the requirements, the plan and that description, before the patch was committed. Those rows are
 marked R5, and each of them passes on the ECO's layout (run ``eco1_record``). The power recovery of
 release 1.2 adds clock gates in front of register groups and six SRAMs. It was reviewed from its change
-description in the same way, before the RTL was written, and those rows are marked R6. The last column
-names the test or run that covers the row. Rows R1 to R6 pass on release 1.2 (run ``release_1_2_record``
+description in the same way, before the RTL was written, and those rows are marked R6. The 1.2 GHz speed grade of release 1.3 copies two registers and re-splits the
+partition's budgets. Its change description was reviewed in the same way before the RTL was written, and
+those rows are marked R7, and each passes in run ``release_1_3_record`` with the project's checks on its
+layouts. The last column names the test or run that covers the row. Rows R1 to R6 pass on release 1.2 (run ``release_1_2_record``
 and the project's checks on its final netlists). Every row up to R5 passes on the released designs of releases
 1.0 and 1.1 (release run ``release_1``, run ``eco1_record``, and the project's checks on the same final
 netlists, recorded in ``runs/``).
@@ -307,3 +309,69 @@ netlists, recorded in ``runs/``).
      - low
      - The wrapper connects ``test_enable`` straight to the cell's test pin, and every gate takes ``scan_en``.
      - Scan shift simulation through all 12 chains on the final netlists (``checks/scan_shift``).
+   * - R7.1
+     - A copy can differ from its original after power-up, after a scan shift or while its clock is gated.
+       A head pointer copy that differed would give T one entry's translation with another entry's fields,
+       and a page copy that differed would leave a stale translation in one port's cache.
+     - high
+     - Every copy loads the original's own next value under the same clock, gate and reset. The head
+       pointer and its copy are reset and load in every cycle, so they agree from the first edge after
+       reset. Each port reads its page copy only while its flag copy is set, and the flag is set only in the
+       cycle after the load that also writes the page.
+     - Assertions that each copy equals its original, bound into the locked bench's twelve runs
+       (``make copy-checks``, which fails on two broken copies in ``make copy-checks-broken``). Bench runs
+       ``free_race`` and ``races``.
+   * - R7.2
+     - An equivalence run that merges a copy into its original cannot see a difference between them, and a
+       mutant that breaks one copy could survive the bench.
+     - high
+     - The run merges a copy only after checking that its next value, clock, enable and reset are the
+       original's, bit by bit, and fails on a listed copy that is missing or differs. The rest is proved
+       register by register against release 1.2's RTL.
+     - ``make rtl-equiv`` (both levels, against release 1.2 and release 1.1) and ``make rtl-equiv-broken``,
+       in which a copy with a wrong input fails. Sign-off's mutants, which include the copies.
+   * - R7.3
+     - The engine and power handshake budgets scale with the period (375, 417 and 334 ps), which assumes that
+       the engines and the power controller speed up too, and the read latency may grow to 7 cycles.
+     - medium
+     - The grade's limits state the budgets as shares of the period (45%, 50% and 40%). The read latency
+       stays 6 cycles. Release 1.2 remains the 1.0 GHz grade with the absolute budgets, built from its own
+       commit.
+     - Sign-off of ``jessamine_pbuf_1g2`` (timing, sdc and goals), bench run ``latency``.
+   * - R7.4
+     - A trial at global route is no sign-off. OCV, the typical-only SRAM views, IR drop at the higher
+       power and the SLVT share can each take the margin that the trial shows.
+     - medium
+     - The grade is signed off in every mode at SS, TT and FF with the derates of the constraints, the IR
+       drop is judged at the grade's power, and the SLVT share is recorded.
+     - Sign-off of both configurations in the release run, ``checks/ir_sum``, ``checks/slvt_share``.
+   * - R7.5
+     - The partition's budgets leave no room for skew between the levels, and the issue inputs could stay
+       short on one side whatever the split.
+     - medium
+     - The split comes from both levels' pin slacks (``make boundary-budgets``), with each side's margin
+       recorded. Flat timing across both levels judges the whole path with the real skew.
+     - ``make boundary-budgets``, ``checks/flat_timing`` at SS and FF.
+   * - R7.6
+     - A copy placed by its port moves the long wire to the copy's input, and synthesis could merge equal
+       registers back into one.
+     - medium
+     - Synthesis keeps every register. The placer puts each copy where its paths need it.
+     - Netlist count of the copies and the slack through their inputs and outputs, in the speed grade's
+       record.
+   * - R7.7
+     - The core clock becomes 12 times the APB clock instead of 10. Reset lengths in core cycles are shorter in
+       time, and the synchronizers have less time to resolve.
+     - medium
+     - The bench runs at 0.8333 ns against the 10 ns APB clock, so every reset and APB run is at the
+       grade's ratio. The resets run needs about 270,000 core cycles there, and its plusargs raise the
+       bench's watchdog to 400,000.
+     - All twelve bench runs at 0.8333 ns. The synchronizers' MTBF is not computed.
+   * - R7.8
+     - Spare cells need a stated reason and a supply of their own level, their flip-flops need a clock
+       connection, and checks made before they are placed never see them.
+     - low
+     - Spare gates and flip-flops are placed after global placement at each level, on that level's rails,
+       with every input on a tie cell and every output open.
+     - ``make spare-check`` (and ``make spare-check-broken``), the project's checks and sign-off on the
+       final layouts.

@@ -3,17 +3,25 @@ jessamine-pbuf integration notes
 
 jessamine-pbuf is one packet buffer slice for a cluster of four packet engines, and the chip carries 16 of
 them side by side along the clock spine. Each slice is delivered as a placed and routed hard block of
-253.44 x 158.4 um in ASAP7, timed for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C). It has an always-on
-supply (VDD), a switched supply (VDD_SW) for banks 4 to 7 in the partition ``u_sw``, and a common ground
-(VSS). The pins, registers and protocols are specified in the jessamine-pbuf interface document, and the
-design in the jessamine-pbuf specification.
+253.44 x 158.4 um in ASAP7, timed for 1.2 GHz (833.3 ps) at the slow corner (SS, 0.63 V, 100 C). It has an
+always-on supply (VDD), a switched supply (VDD_SW) for banks 4 to 7 in the partition ``u_sw``, and a common
+ground (VSS). The pins, registers and protocols are specified in the jessamine-pbuf interface document, and
+the design in the jessamine-pbuf specification.
 
-The notes describe release 1.2. Release 1.2 keeps release 1.1's function, pins, outline, grid, bumps and
-port budgets, and clocks register groups and six SRAMs through clock gates (``runs/power_recovery.rst``).
-Each table names the run or the command that made it. Tables of the clock, the IR drop and the timing
-come from run ``release_1_2_record`` and its layouts. The bump and pin tables come from the layouts of
-commit ceac13b (release 1.0), which the frozen floorplan has kept since. You get the current figures by
-running the named command on a new layout.
+The notes describe release 1.3, the 1.2 GHz speed grade of the slice. Release 1.3 is release 1.2 closed at
+833.3 ps, with the same function, pins, outline, grid, bumps and power intent. To meet the shorter cycle, each
+port reads its own copy of the allocator's shootdown flag and page and a copy of its queue's head pointer, and
+the partition's budgets are split anew. Both levels now carry spare cells for a metal-only ECO
+(``runs/speed_grade.rst``). Release 1.2 remains the 1.0 GHz grade, and its integration notes are those of its
+commit a367c78.
+
+Each table names the run or the command that made it. Tables of the clock, the IR drop and the timing come
+from run ``release_1_3_record`` and its layouts, in which both levels signed off and every check of
+``make signoff`` passed. A first record attempt failed at the top on one M1 corner spacing that the routing
+stage had left, so the routing and ECO stages now route the nets around each fault in the router's report
+again until the report is clean. The bump and pin tables come from the layouts of commit ceac13b (release
+1.0), which the frozen floorplan has kept since. You get the current figures by running the named command
+on a new layout.
 
 Hand-off views
 --------------
@@ -54,13 +62,13 @@ abstract with that of the full netlist at the same corner (``runs/handoff_views.
    * - Pin order (``jessamine_pbuf.pins.txt``)
      - Every signal pin with its edge, its position along the edge and its layer
 
-The abstracts refer every arc to the ``clk`` or ``pclk`` pin, so the clock latency inside the slice is
-part of each setup, hold and output figure. They hold nominal delays, so you must apply the 5% early and
-late derates to them as to the rest of the chip; without them an output shows up to 36 ps too much
-slack. The resets (``rst_n``, ``presetn``) are bounded with the clock latency left out, which an
-abstract cannot state, so take their budgets from the full netlist and the constraints. If you time the chip flat instead, read both netlists, link
-the top over ``u_sw`` and read each level's SPEF, the partition's under ``u_sw``. The project's flat timing
-check (``checks/flat_design.tcl``) loads the slice in this way.
+The abstracts refer every arc to the ``clk`` or ``pclk`` pin, so the clock latency inside the slice is part of
+each setup, hold and output figure. They hold nominal delays, so you must apply the 5% early and late derates
+to them as to the rest of the chip, or an output shows too much slack. The resets (``rst_n``, ``presetn``) are
+bounded with the clock latency left out, which an abstract cannot state, so take their budgets from the full
+netlist and the constraints. If you time the chip flat instead, read both netlists, link the top over ``u_sw``
+and read each level's SPEF, the partition's under ``u_sw``. The project's flat timing check
+(``checks/flat_design.tcl``) loads the slice in this way.
 
 Supplies
 --------
@@ -124,7 +132,7 @@ power, the power at which the grid is analysed. The drops of the two levels add 
 nominal voltage, so the whole budget lies between the pads and the cells. The drop in the package, the
 bumps and the board is outside it, and you must budget it at chip level.
 
-.. list-table:: Static IR drop at streaming power, run release_1_2_record
+.. list-table:: Static IR drop at streaming power, run release_1_3_record
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -133,22 +141,30 @@ bumps and the board is outside it, and you must budget it at chip level.
      - ``u_sw`` (at most 0.4%)
      - Both levels (at most 2.4%)
    * - VDD
-     - 1.136%
+     - 1.140%
      - not present
-     - 1.136%
+     - 1.140%
    * - VDD_SW
-     - 1.310%
-     - 0.254%
-     - 1.564%
+     - 1.561%
+     - 0.215%
+     - 1.776%
    * - VSS
-     - 1.111%
-     - 0.392%
-     - 1.503%
+     - 1.322%
+     - 0.341%
+     - 1.663%
 
-Each sum adds the unrounded drops of the two sign-off reports, as the project's IR check (``make checks``)
-does. The streaming workload draws 62.2 mW at TT in the same run, 26.7 mW of it in ``u_sw`` on VDD_SW.
-The power and the drop are estimates, because the SRAM power is the stated 3 mW for each data bank and
-1 mW for each page-table macro, and because the activity comes from a simulation without cell delays.
+Each sum adds the unrounded drops of the two sign-off reports, as the project's IR check (``make
+check-ir-sum``) does. The streaming workload draws 74.7 mW at 1.2 GHz and TT in the same run, 31.8 mW of it in
+``u_sw`` on VDD_SW, which the top takes from the partition's own sign-off. Of the total, 31.2 mW is the fixed
+SRAM power of the grade, 3.6 mW for each data bank and 1.2 mW for each page-table macro, which is the
+specification's 3 mW and 1 mW scaled with the clock. The power and the drop are estimates, because the SRAM
+power is a stated figure and because the activity comes from a simulation without cell delays.
+
+The top's largest drops on VDD_SW and VSS lie inside ``u_sw``, near (226.7, 45.4) um (10.9 and 9.3 mV), and
+that on VDD at a slew buffer at (103.5, 9.5) um (8.0 mV). Every clock root buffer is placed at least 5.4 um,
+two strap pitches, from the end of its row. At the end of a row beside an SRAM halo the rail is fed from one
+side only, and the partition's root buffer there dropped 0.602% on VSS before it was moved
+(``runs/speed_grade.rst``).
 
 Board regulator
 ~~~~~~~~~~~~~~~
@@ -208,17 +224,19 @@ flip-flop of both levels to at most 350 ps, and the skew over them to at most 80
 
 The branch into ``u_sw`` passes the domain clock gate, an ICGx4 in SLVT that is placed in the top beside
 the clock and reset pins of ``u_sw``. These pins are in the middle of the partition's west edge, between
-its pins of ports 0 and 1. The top's SRAM clock pins hang on the tree three levels above the leaf buffers,
-through their own clock gates, and those of ``u_sw`` on the net of its clock pin, so every SRAM is clocked
-ahead of the flip-flops. About 70% of the flip-flops are clocked through one of 117 clock gates (109 at
-the top, 8 in ``u_sw``), which ``scan_en`` opens in shift.
+its pins of ports 0 and 1. The top's six SRAM clock pins hang on the tree three levels above the leaf
+buffers, each through its own clock gate. The four SRAMs of ``u_sw`` are clocked from the net of the
+partition's clock pin, each through a BUFx4_ASAP7_75t_SL of its own placed beside the macro, ahead of the
+partition's root buffer. Every SRAM is thus clocked ahead of the flip-flops. About 70% of the flip-flops
+are clocked through one of 117 clock gates (109 at the top, 8 in ``u_sw``), which ``scan_en`` opens in
+shift.
 
 Neighbouring slices balance to the mean clock arrival at the top's registers, and every port budget of the
-slice counts from that mean (see Port budgets). The tables give the arrivals from the clock pin for each
-mode and corner, as ``make clock-latency`` measures them on the final layouts of run
-``release_1_2_record`` with that run's parasitics. The command runs one timer session of two threads for each mode and
-corner, about a minute each, so ``make -j2 clock-latency`` stays within four threads. Each arrival is the
-midpoint of the early and the late arrival, which sheds the 5% derates. The columns are as follows.
+slice counts from that mean (see Port budgets). The tables give the arrivals from the clock pin for each mode
+and corner, as ``make clock-latency`` measures them on the final layouts of run ``release_1_3_record`` with
+that run's parasitics. The command runs one timer session of two threads for each mode and corner, about a
+minute each, so ``make -j2 clock-latency`` stays within four threads. Each arrival is the midpoint of the
+early and the late arrival, which sheds the 5% derates. The columns are as follows.
 
 - Mean, Min and Max are taken over the flip-flops of both levels, and Skew is Max less Min.
 - Late is the latest late arrival, which the 350 ps limit holds.
@@ -231,37 +249,70 @@ midpoint of the early and the late arrival, which sheds the 5% derates. The colu
 
 In func_swoff the domain clock is stopped, so only the top's registers are measured.
 
-``clk``, from ``make clock-latency`` on the layouts of run ``release_1_2_record`` (ps):
+``clk``, from ``make clock-latency`` on the layouts of run ``release_1_3_record`` (ps):
 
 ==========  ======  =====  =====  =====  ====  =====  =====  =======  ==============  ====
 Mode        Corner  Mean   Min    Max    Skew  Late   Top    u_sw     SRAM            Slew
 ==========  ======  =====  =====  =====  ====  =====  =====  =======  ==============  ====
-func        SS      268.0  232.7  290.3  57.7  313.0  271.7  240.5    193.6 to 218.6  36.5
-func        TT      207.1  177.7  226.8  49.1  244.0  210.0  185.1    150.6 to 170.5  23.9
-func        FF      174.0  148.1  192.3  44.2  206.8  176.4  155.6    126.7 to 144.4  17.9
-func_swoff  SS      271.7  253.5  290.3  36.9  313.0  271.7  stopped  204.0 to 218.6  36.5
-func_swoff  TT      210.0  194.9  226.8  31.9  244.0  210.0  stopped  155.9 to 170.5  23.9
-func_swoff  FF      176.4  162.9  192.3  29.4  206.8  176.4  stopped  129.6 to 144.4  17.9
-scan_shift  SS      268.0  232.7  290.3  57.7  313.0  271.7  240.5    193.6 to 218.6  36.5
-scan_shift  TT      207.1  177.7  226.8  49.1  244.0  210.0  185.1    150.6 to 170.5  23.9
-scan_shift  FF      174.0  148.1  192.3  44.2  206.8  176.4  155.6    126.7 to 144.4  17.9
+func        SS      262.4  233.4  279.3  45.9  301.1  265.3  240.2    195.8 to 214.6  26.1
+func        TT      204.1  180.8  219.3  38.5  234.7  206.2  188.1    154.8 to 167.2  17.4
+func        FF      172.7  152.5  187.7  35.2  200.7  174.3  160.4    132.1 to 141.6  13.1
+func_swoff  SS      265.3  254.1  279.3  25.2  301.1  265.3  stopped  205.4 to 214.6  26.1
+func_swoff  TT      206.2  196.9  219.3  22.4  234.7  206.2  stopped  158.2 to 167.2  17.4
+func_swoff  FF      174.3  165.7  187.7  22.0  200.7  174.3  stopped  132.5 to 141.6  13.1
+scan_shift  SS      262.4  233.4  279.3  45.9  301.1  265.3  240.2    195.8 to 214.6  26.1
+scan_shift  TT      204.1  180.8  219.3  38.5  234.7  206.2  188.1    154.8 to 167.2  17.4
+scan_shift  FF      172.7  152.5  187.7  35.2  200.7  174.3  160.4    132.1 to 141.6  13.1
 ==========  ======  =====  =====  =====  ====  =====  =====  =======  ==============  ====
 
 ``pclk`` reaches the 90 flip-flops of the APB slave, its synchronizers and its reset synchronizer, all in
 the top. Its arrivals are the same in every mode.
 
-``pclk``, from ``make clock-latency`` on the layouts of run ``release_1_2_record`` (ps):
+``pclk``, from ``make clock-latency`` on the layouts of run ``release_1_3_record`` (ps):
 
 ======  =====  =====  =====  =====  =====  =====
 Corner  Mean   Min    Max    Skew   Late   Slew
 ======  =====  =====  =====  =====  =====  =====
-SS      58.3   57.8   58.7   0.9    64.2   30.8
-TT      43.8   43.3   44.4   1.1    48.2   20.3
-FF      35.8   35.2   36.5   1.2    39.5   15.3
+SS      62.7   61.7   63.3   1.6    69.0   37.0
+TT      46.5   45.5   47.1   1.7    51.1   24.3
+FF      37.8   36.7   38.5   1.8    41.6   18.0
 ======  =====  =====  =====  =====  =====  =====
 
 The top's mean agrees with the mean arrivals in the top's sign-off report to 0.1 ps. The project's clock
 tree check (``make check-clock-tree``) measures in the same way and holds these limits.
+
+The SRAMs are clocked early to meet the macros' hold without delay cells, and the paths into the SRAM pins pay
+for it with part of their cycle, while the read data gains as much. The table gives how early each level's
+SRAMs are clocked against the mean of the same level's registers, and the worst slack at the SRAM pins in the
+sign-off of each level. The offsets come from ``make clock-latency`` and ``make check-clock-tree``, and the
+slacks from the sign-off timing reports (``timing/MODE/CORNER/sta.tsv``), all of run ``release_1_3_record``.
+The partition's slacks are those of ``u_sw`` alone at its budgets.
+
+.. list-table:: SRAM clocks and the slack at the SRAM pins, run ``release_1_3_record`` (func mode, ps)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - Top (6 SRAMs)
+     - ``u_sw`` (4 SRAMs)
+   * - Clock arrival less the level's register mean, SS
+     - -59.9 to -50.7
+     - -44.4 to -38.5
+   * - The same at FF
+     - -41.7 to -32.7
+     - -28.3 to -23.0
+   * - Worst setup slack into the SRAM pins, SS
+     - +40.5
+     - +325.0
+   * - Worst hold slack at the SRAM pins, FF
+     - +11.0
+     - +8.6
+   * - Worst setup slack of the read data, SS
+     - +281.6
+     - +518.4
+
+The top's worst SRAM setup path runs from a port's miss register to the address pins of page-table copy
+B, and the worst hold at both levels is at the write data pins of a data bank.
 
 Port budgets
 ------------
@@ -270,7 +321,7 @@ Every budget counts from the mean clock arrival at the top's registers, given in
 input budget is the time that your logic may take from the clock edge at that mean to the slice's pin, and
 an output budget is the time that it may take from the pin to the next edge at that mean. If your
 registers are balanced to the same mean, the budgets are your own path delays. Seen from the clock
-pin, each budget is shifted by the mean arrival of its corner (271.7 ps for ``clk`` at SS), and the
+pin, each budget is shifted by the mean arrival of its corner (265.3 ps for ``clk`` at SS), and the
 stand-alone SDC of each corner states that shift.
 
 .. list-table:: Port budgets of the functional modes, from the constraints and the sign-off limits
@@ -286,15 +337,15 @@ stand-alone SDC of each corner states that shift.
    * - Engine ports
      - ``eng<k>_req_*`` in, ``eng<k>_req_ready`` and ``eng<k>_rsp_*`` out
      - ``clk``
-     - 450 ps
-     - 500 ps
-     - 520 ps in, 470 ps out
+     - 375 ps
+     - 417 ps
+     - 428.3 ps in, 386.3 ps out
    * - Power handshake
      - ``sw_pwr_ack`` in, ``sw_pwr_req`` out
      - ``clk``
-     - 400 ps
-     - 400 ps
-     - 570 ps
+     - 334 ps
+     - 334 ps
+     - 469.3 ps
    * - APB
      - ``psel``, ``penable``, ``pwrite``, ``paddr``, ``pwdata``, ``pstrb``, ``pprot`` in, ``prdata``,
        ``pready``, ``pslverr`` out
@@ -305,9 +356,9 @@ stand-alone SDC of each corner states that shift.
    * - Scan chains 0 to 8, 10 and 11
      - ``scan_in[k]``, ``scan_out[k]``
      - ``clk``
-     - 450 ps
-     - 500 ps
-     - 520 ps in, 470 ps out
+     - 375 ps
+     - 417 ps
+     - 428.3 ps in, 386.3 ps out
    * - Scan chain 9
      - ``scan_in[9]``, ``scan_out[9]``
      - ``pclk``
@@ -315,18 +366,128 @@ stand-alone SDC of each corner states that shift.
      - 4 ns
      - 5.7 ns
 
+The engine and handshake budgets are 45%, 50% and 40% of the 833.3 ps period, the shares that release 1.2
+gave them of 1.0 ns, so the engines and the power controller must meet the shorter cycle as well. The
+APB budgets do not follow the core clock.
+
 In scan_shift both clocks run at 10 ns with 30 ps of setup uncertainty. The engine, handshake and APB ports
 keep their functional budgets there, and every scan port gets 4 ns at each end, which leaves 5.97 ns inside.
 
 The minimum input and output delay of every port is 0 for hold. The inside figure is what remains of the
 cycle after the budget and the setup uncertainty (30 ps on ``clk`` and 300 ps on ``pclk``). The block was
 timed with each input driven by a BUFx2_ASAP7_75t_R and each output loaded with 4 fF. In sign-off the
-registers behind the ``clk`` ports are clocked within 18.2 ps of the mean at SS (run
-``release_1_2_record``, against 50 ps allowed), so each of them sees its budget to within that amount.
+registers behind the ``clk`` ports are clocked within 12.5 ps of the mean at SS (run
+``release_1_3_record``, against 41.7 ps allowed, 5% of the period), so each of them sees its budget to
+within that amount.
 
-``rst_n`` and ``presetn`` are asynchronous. Their assertion is bounded to one ``clk`` cycle into their
-synchronizers, and their release is not timed, so you can drive them from any reset tree. ``test_mode``
+``rst_n`` and ``presetn`` are asynchronous. Their assertion is bounded to one ``clk`` cycle (833.3 ps) into
+their synchronizers, and their release is not timed, so you can drive them from any reset tree. ``test_mode``
 and ``scan_en`` are held constant in each mode and are not timed.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+The top and ``u_sw`` are signed off as separate levels, so the cycle of every path across the partition's
+boundary is shared out between them. Each budget counts from the mean clock arrival at the registers of
+``u_sw``. The top keeps 420 ps of the cycle for every input of ``u_sw`` (``p<k>_issue_*``, ``bank_grant_q``,
+``rst_n``, ``scan_in``) and 380 ps for every output (``p<k>_return_data``, ``scan_out``). The partition keeps
+the rest less the 30 ps setup uncertainty, which is 383.3 ps behind an input and 423.3 ps ahead of an
+output. In the partition's own timing each pin is driven by a BUFx2_ASAP7_75t_R and loaded with 4 fF.
+
+The split was taken from both levels' pin slacks, which ``make boundary-budgets`` lists for each pin group:
+what the top needs, what the inside keeps, and the budget that would share the group's margin evenly. With
+release 1.2's shares of the cycle (55% of it for inputs and 60% for outputs kept by the top, 458 and 500 ps)
+the partition missed by 79.4 ps at its boundary, while the top needed at most 334 ps of the 500 ps that it
+kept for the return data (``runs/speed_grade.rst``). The outputs' share was therefore cut to 380 ps and the
+inputs' to 420 ps. The table gives the worst margin of each group at these budgets, from the table of ``make
+boundary-budgets`` (``boundary_budgets.txt``) on the layouts of run ``run3`` at global route, before the
+routing stage's repair. Top is the budget less what the top needs, Inside is the partition's own slack at its
+budget, and Both levels is the slack of the whole path at the top with the partition's timing view.
+
+.. list-table:: Margins of the pin groups of ``u_sw``, ``make boundary-budgets``, run ``run3`` (ps)
+   :header-rows: 1
+   :widths: 34 10 18 18 20
+
+   * - Group
+     - Pins
+     - Top
+     - Inside
+     - Both levels
+   * - ``p<k>_issue_wdata``
+     - 512
+     - -40.2 (port 0)
+     - -10.8 (port 0)
+     - +45.1
+   * - ``p<k>_issue_addr``
+     - 32
+     - +57.5
+     - +44.9
+     - +165.9
+   * - ``p<k>_issue_write``
+     - 4
+     - +95.6
+     - +55.3
+     - +150.9
+   * - ``bank_grant_q``
+     - 16
+     - +154.0
+     - -28.3
+     - +172.6
+   * - ``rst_n``
+     - 1
+     - +118.9
+     - +45.0
+     - +163.9
+   * - ``scan_in``
+     - 2
+     - -15.1
+     - +210.1
+     - +196.5
+   * - ``p<k>_return_data``
+     - 512
+     - +41.8
+     - -11.1 (port 3)
+     - +94.0
+   * - ``scan_out``
+     - 2
+     - -93.0
+     - +78.6
+     - +24.4
+
+At global route some groups were short on one side. The top needed 40.2 ps more than its share for the write
+data of port 0 (``p0_issue_wdata``), and the inside needed 28.3 ps more for ``bank_grant_q``, 10.8 ps more for
+``p0_issue_wdata`` and 4.1 and 11.1 ps more for the return data of ports 1 and 3. Every path across the
+boundary still had positive slack with both levels together. After routing and its repair both levels meet the
+sign-off timing at these budgets, and so does the flat timing across both levels, as the table below gives.
+The ``scan_in`` and ``scan_out`` pins of ``u_sw`` belong to chains 10 and 11, whose paths at the top start or
+end at the top's own scan ports and so carry those ports' budgets too. Their Top figure is therefore not a
+split of the partition's cycle.
+
+.. list-table:: Worst slack at sign-off and flat, run ``release_1_3_record`` (ps)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Timing
+     - Setup
+     - Hold
+   * - Top at sign-off, with the partition's timing view, every mode at SS, TT and FF
+     - +25.3
+     - +8.7
+   * - ``u_sw`` alone at sign-off, at its budgets, every mode at SS, TT and FF
+     - +17.0
+     - +1.4
+   * - Both levels flat (``make check-flat-timing``), func and func_swoff at SS
+     - +25.3
+     - +21.1
+   * - Both levels flat, func and func_swoff at FF
+     - +225.3
+     - +7.6
+   * - Both levels flat, scan_shift at SS
+     - +143.2
+     - +21.1
+   * - Both levels flat, scan_shift at FF
+     - +463.8
+     - +8.1
 
 Pins
 ----
@@ -419,21 +580,22 @@ release them together or in either order, because the register file serves no AP
 side has left reset. The project's reset check holds each reset for exactly its minimum length and releases
 both together.
 
-A core reset alone (``rst_n``) clears the ports, caches, allocator and registers, and it power-cycles
-VDD_SW through the handshake, so the upper banks lose their contents. An APB reset alone (``presetn``)
-resets only the APB slave. What a reset of one domain does to a transfer in flight is given in the
-interface document (section A reset during a transfer between clocks). Assert ``presetn`` while ``clk``
-runs for at least three cycles at power-on, since that reset alone sets up the APB handshake. Release 1.0
-served an APB access twice if ``rst_n`` fell between its acknowledge and its answer; release 1.1 does not. The domain reset of ``u_sw`` is made inside the slice by the power
-sequencer and has no pin.
+A core reset alone (``rst_n``) clears the ports, caches, allocator and registers, and it power-cycles VDD_SW
+through the handshake, so the upper banks lose their contents. An APB reset alone (``presetn``) resets only
+the APB slave. What a reset of one domain does to a transfer in flight is given in the interface document
+(section A reset during a transfer between clocks). Assert ``presetn`` while ``clk`` runs for at least three
+cycles at power-on, since that reset alone sets up the APB handshake. Release 1.0 served an APB access twice
+if ``rst_n`` fell between its acknowledge and its answer; release 1.1 does not. The domain reset of ``u_sw``
+is made inside the slice by the power sequencer and has no pin.
 
 Scan and test mode
 ------------------
 
 The slice has 12 scan chains. No chain crosses a supply domain or a clock, and the 8 reset synchronizer
-flip-flops are left out of the chains. Chains 0 to 7 return their data inverted.
+flip-flops are left out of the chains, as are the spare flip-flops. Chains 0, 1, 3, 4, 6 and 7 return their
+data inverted.
 
-.. list-table:: Scan chains, final netlists of run release_1_2_record
+.. list-table:: Scan chains, final netlists of run release_1_3_record
    :header-rows: 1
    :widths: 14 12 30 14 30
 
@@ -442,15 +604,20 @@ flip-flops are left out of the chains. Chains 0 to 7 return their data inverted.
      - Domain
      - Flip-flops
      - Output
-   * - 0 to 7
+   * - 0, 1, 3, 4, 6 and 7
      - ``clk``
      - top, VDD
-     - 943 each
+     - 949 each
      - inverted
+   * - 2 and 5
+     - ``clk``
+     - top, VDD
+     - 950 each
+     - as shifted in
    * - 8
      - ``clk``
      - top, VDD
-     - 944
+     - 950
      - as shifted in
    * - 9
      - ``pclk``
@@ -464,8 +631,10 @@ flip-flops are left out of the chains. Chains 0 to 7 return their data inverted.
      - as shifted in, through the clamps
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The lengths are those of the chain files that the
-layout writes, and the scan shift check of the project found the same lengths and the inversions when it
-shifted a pattern through every chain of the final netlists. ``scan_en`` opens every clock gate, so each
+layout writes (``build/layout/LEVEL/scan_chains.txt``), and the project's scan shift check (``make
+check-scan-shift``) found the same lengths and the inversions when it shifted a pattern through every chain
+of the final netlists of run ``release_1_3_record``. The 56 flip-flops of the register copies lengthen the
+top's ``clk`` chains by 6 or 7 each against release 1.2. ``scan_en`` opens every clock gate, so each
 flip-flop is clocked in every shift cycle whatever its gate's functional enable holds.
 
 For a scan test, hold ``test_mode`` high for the whole test, power VDD_SW and wait for ``sw_pwr_ack``
@@ -474,6 +643,131 @@ open while ``sw_pwr_ack`` is high, so chains 10 and 11 return their data through
 they return zeros. Shift with ``scan_en`` high and both ``clk`` and ``pclk`` at 100 MHz, with the shift
 budgets given in Port budgets.
 
+Spare cells
+-----------
+
+Both levels carry spare gates and flip-flops for a metal-only ECO. They are added right after global
+placement, in groups on a regular grid over each level's core, and each group holds one set of the kinds
+below. A grid point that falls on a macro moves to the nearest free row, so the channels between the
+SRAMs get their own groups. The spares of ``u_sw`` sit in its rows on VDD_SW and VSS, and those of the top
+in the top's rows on VDD and VSS, so a fix in either domain finds spares on its own supply.
+
+.. list-table:: Spare cells of each level, ``make spare-check`` on the layouts of run ``release_1_3_record``
+   :header-rows: 1
+   :widths: 22 10 10 10 48
+
+   * - Cell
+     - A group
+     - ``u_sw``
+     - Top
+     - Fixes it serves
+   * - INVx1_ASAP7_75t_R
+     - 2
+     - 14
+     - 76
+     - the polarity of a new term, or Q from a register's QN
+   * - BUFx2_ASAP7_75t_R
+     - 1
+     - 7
+     - 38
+     - a split load or a little hold delay on a changed net
+   * - NAND2x1_ASAP7_75t_R, NOR2x1_ASAP7_75t_R
+     - 1 each
+     - 7 each
+     - 38 each
+     - any two-input term, with the inverters
+   * - AND2x2_ASAP7_75t_R
+     - 1
+     - 7
+     - 38
+     - a further clamp, the gate that ``pbuf_clamp`` places
+   * - AOI21x1_ASAP7_75t_R, OAI21x1_ASAP7_75t_R
+     - 1 each
+     - 7 each
+     - 38 each
+     - a priority or enable term, such as the request drop of row R2.2 or the bitmap enable of row R6.2
+   * - AOI211x1_ASAP7_75t_R
+     - 1
+     - 7
+     - 38
+     - the cone of ECO 1 (``u_regs.ack_q``)
+   * - AO22x1_ASAP7_75t_R
+     - 1
+     - 7
+     - 38
+     - a two-input multiplexer, since the kit has no MUX cell
+   * - XOR2x1_ASAP7_75t_R
+     - 1
+     - 7
+     - 38
+     - a compare, parity or counter bit
+   * - DFFHQNx1_ASAP7_75t_R
+     - 2
+     - 14
+     - 76
+     - a register stage, such as the two flip-flops behind each reset synchronizer of row R2.3
+   * - ICGx1_ASAP7_75t_R
+     - 1
+     - 7
+     - 38
+     - a clock gate of a register group, the cell of ``pbuf_clock_gate`` (rows R6.1 to R6.5)
+   * - Total
+     - 14
+     - 98
+     - 532
+     -
+
+The spare flip-flop is a plain DFFHQNx1, since a spare needs no scan, and it lies on no scan chain. It has
+only a QN output, like the design's own flip-flops, because the kit's only rising-edge flip-flop with Q
+(DFFHQx4) is barred by the cell choice.
+
+The grid pitch is 30 um in ``u_sw``, whose rows lie in two channels and one strip over the banks, and 25 um
+at the top. Every point of a level's rows then has a spare of each kind within 30 um, the limit that
+``make spare-check`` holds.
+
+.. list-table:: Spares and distances, ``make spare-check`` on the layouts of run ``release_1_3_record``
+   :header-rows: 1
+   :widths: 34 22 22
+
+   * - Figure
+     - ``u_sw``
+     - Top
+   * - Groups
+     - 7
+     - 38
+   * - Spares
+     - 98
+     - 532
+   * - Tie cells
+     - 224
+     - 1,216
+   * - Spares against the other cells
+     - 1.58% of 6,196
+     - 1.49% of 35,794
+   * - Farthest point of the rows from a spare of one kind
+     - 26.7 um (BUFx2, at (101.5, 95.0) um, a corner of the strip over the banks)
+     - 24.0 um (AOI21x1, at (95.6, 53.2) um, above the first page-table SRAM)
+   * - Farthest tie cell from its spare
+     - 3.5 um
+     - 1.5 um
+
+The other cells are those of the level without its spares and their tie cells, and without taps and
+fillers.
+
+Every input of a spare is tied low by a TIELOx1_ASAP7_75t_R of its own, placed beside the spare, and every
+output is left open, so a spare's flip-flop has its clock pin tied low and is on no clock tree. The ties are
+not shared, because the clock tree stage gives each load of a tie cell its own tie. To use a spare, you cut
+the wire from each of its tie cells and route the new nets to its pins. The tie cells then drive nothing and
+can stay. The spares carry the prefix ``spare_`` and their group number, for example ``spare_12_aoi211x1_0``,
+and the placement stage lists them in ``build/layout/LEVEL/spare_cells.txt``. The output of ``make
+spare-check`` gives the counts and distances of the current layouts.
+
+``make spare-check`` reads both final DEFs and fails if a listed spare is missing or has another cell, if a
+spare input is floating or driven by anything but one tie cell, if a spare output drives a net, if a spare
+or its tie sits on the wrong supply, or if a point of the rows is farther than 30 um from a spare of any
+kind. ``make spare-check-broken`` takes one spare input of the top off its tie in a copy of the DEF and
+passes only if the check fails on that copy.
+
 Estimates and open points
 -------------------------
 
@@ -481,12 +775,31 @@ These figures rest on the typical-only SRAM views, which the specification marks
 
 - The slack of every path that starts or ends at an SRAM macro, in sign-off and in the abstracts. The
   macros' cell delays are derated by 10% to cover the missing corners.
-- The power and the IR drop, which take the stated macro power.
+- The power and the IR drop, which take the grade's fixed macro power of 3.6 mW for each data bank and
+  1.2 mW for each page-table macro, the specification's 3 mW and 1 mW scaled with the clock.
 
 The DRC deck ran on a sample of windows, 84 of the top's 416 and 36 of the 110 of ``u_sw`` in run
-``signoff_4``. The SRAM macros are black boxes at DRC and LVS, and LVS traces the metal to the cells' pins
-without extracting devices, because the kit has no LVS deck. The kit has no antenna rules either, so
-antennas were not checked.
+``release_1_3_record``, and found no fault outside the rules that stock blocks break too. The SRAM macros are
+black boxes at DRC and LVS, and LVS traces the metal to the cells' pins without extracting devices, because
+the kit has no LVS deck. The kit has no antenna rules either, so antennas were not checked.
+
+These points of release 1.3 are open:
+
+- The partition's hold slack alone is thin, +1.4 ps at FF from ``p2_issue_wdata[122]`` into the write data
+  register of bank 5, because its own timing takes the top's minimum input delay as 0. Across both levels
+  the least hold slack is +7.6 ps (Partition budgets).
+- The RTL equivalence run takes each register copy as its original once it has found, bit by bit, the same
+  cell and the same nets on every input pin (data, clock, enable, set and reset). The proof therefore
+  assumes that a copy and its original hold the same value. That is true from the first edge after a
+  core reset for the shootdown flags and head pointers, which are reset. The page copies are not reset and
+  agree from their first load, and a port reads its page copy only while its flag copy is set, which
+  happens only in the cycle after a load. After power-up or a scan shift a copy can differ from its
+  original until then. The copy assertions of ``make copy-checks`` compare them in all twelve runs of the
+  testbench, from reset onward.
+- The testbench runs the core clock at 0.8333 ns against the 10 ns APB clock, so every run is at the
+  grade's 12:1 ratio. The resets run needs about 270,000 core cycles at that ratio, so its plusargs raise
+  the testbench's watchdog from 200,000 to 400,000 cycles. The synchronizers' MTBF at 1.2 GHz is not
+  computed.
 
 These were not checked at all:
 

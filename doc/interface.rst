@@ -25,7 +25,7 @@ are sampled and outputs change on the rising edge of the clock named in the thir
      - in
      - 1
      -
-     - Core clock, 1.0 GHz
+     - Core clock, 1.2 GHz (release 1.2: 1.0 GHz)
    * - ``rst_n``
      - in
      - 1
@@ -380,11 +380,12 @@ APB slave
 
 The slave follows the APB4 protocol with wait states. Each access is passed to the ``clk`` domain through
 a four-phase handshake and held there until the answer returns, so ``pready`` stays low until the access
-has been completed in the register file. With ``clk`` at 1.0 GHz and ``pclk`` at 100 MHz an access takes
+has been completed in the register file. With ``clk`` at 1.0 GHz (release 1.2) and ``pclk`` at 100 MHz an access takes
 6 ``pclk`` cycles from its setup phase to the cycle in which ``pready`` is high (1 setup cycle and 5 access
 cycles, so 4 wait states). The slave needs one idle ``pclk`` cycle after each access to end the
 handshake. An access whose setup phase directly follows the cycle of the previous ``pready`` therefore takes
-7 cycles.
+7 cycles. At 1.2 GHz the core side of the handshake is shorter in time, so an access takes at most as
+many ``pclk`` cycles. The count at 1.2 GHz was not measured; the bench's APB runs pass at that ratio.
 
 The answer follows these rules.
 

@@ -9,7 +9,8 @@ to eight data banks. An allocator maps a physical page on the first write to a v
 when the page is freed. Banks 4 to 7 are supplied from VDD_SW, a rail that the board drops when the line
 card runs at half rate.
 
-The block is built in ASAP7 for 1.0 GHz at the slow corner (SS, 0.63 V, 100 C). It has about 50,000
+The block is built in ASAP7 for 1.2 GHz at the slow corner (SS, 0.63 V, 100 C), the speed grade of
+release 1.3. Release 1.2 is the same design at 1.0 GHz. It has about 50,000
 standard cells and 10 SRAM macros. The pins, registers and protocols are specified in the jessamine-pbuf
 interface document, and the results of the design review are kept in Design review.
 
@@ -175,6 +176,13 @@ again. The planned miss penalty is 4 to 5 cycles. Without contention the fill re
 after the miss is found, and the translated access leaves T 3 cycles after the miss. A first write costs no more than a miss, because the
 allocator maps a page in the cycle in which the walk reads the invalid entry, as described below.
 
+Two registers have copies so that the lookup meets 1.2 GHz. Each port's one-hot queue head pointer has a
+copy that selects only the head entry's context and virtual page, the tag of the lookup and of the
+pending-free compare, while the original selects the other fields. The allocator's update stage keeps one
+copy of the shootdown flag and page for each port, and each port compares its own copy with its cache and
+its T register. Every copy loads its original's next value under the same clock, gate and reset, so it
+holds the original's value in every cycle in which it is read. No stage moves.
+
 A free is posted. The port hands it to the allocator's free queue, answers it with status 0 in its normal
 slot and goes on. A full free queue holds the port at T.
 
@@ -292,7 +300,7 @@ Clocks and resets
      - Period
      - Modes
    * - ``clk``
-     - 1.0 ns
+     - 0.8333 ns (1.2 GHz)
      - func, func_swoff
    * - ``pclk``
      - 10 ns, asynchronous to ``clk``
@@ -619,7 +627,9 @@ Port budgets
 ~~~~~~~~~~~~
 
 Budgets count from the mean clock arrival at the registers. External delays are given as the time that
-the outside takes, and the inside figure is what remains of the cycle after the setup uncertainty.
+the outside takes, and the inside figure is what remains of the cycle after the setup uncertainty. The
+engine ports keep 45% of the period for inputs and 50% for outputs, and the power handshake 40%, as they
+did at 1.0 GHz (450, 500 and 400 ps).
 
 .. list-table::
    :header-rows: 1
@@ -630,20 +640,20 @@ the outside takes, and the inside figure is what remains of the cycle after the 
      - Inside
      - Path inside
    * - Engine requests in
-     - 450 ps
-     - 520 ps
+     - 375 ps
+     - 428 ps
      - Pin to the queue registers
    * - Engine outputs
-     - 500 ps
-     - 470 ps
+     - 417 ps
+     - 386 ps
      - Ready and response registers to the pin
    * - ``sw_pwr_ack`` in
-     - 400 ps
-     - 570 ps
+     - 334 ps
+     - 469 ps
      - Pin to the power sequencer
    * - ``sw_pwr_req`` out
-     - 400 ps
-     - 570 ps
+     - 334 ps
+     - 469 ps
      - Request register to the pin
    * - APB in and out
      - 4 ns

@@ -38,3 +38,12 @@ release_1_2_record_sw,pbuf_sw,signoff,27.0,0.0,7.4,0,0,966,6208,power_recovery.r
 release_1_2_record_top,jessamine_pbuf,signoff,40.0,0.0,8.0,0,0,5946,34835,power_recovery.rst
 release_1_2_sw,pbuf_sw,signoff,27.0,0.0,7.4,0,0,966,6208,power_recovery.rst
 release_1_2_top,jessamine_pbuf,signoff,40.0,0.0,8.0,0,0,5946,34835,power_recovery.rst
+trial_top,jessamine_pbuf,global route,-10.5,-12.7,,,,,,speed_grade.rst
+trial_sw,pbuf_sw,global route,-79.4,-4423.9,,,,,,speed_grade.rst
+run1_top,jessamine_pbuf,signoff,49.5,0.0,8.6,,,,,speed_grade.rst
+run1_sw,pbuf_sw,signoff,24.4,0.0,9.7,,,,,speed_grade.rst
+run2_sw,pbuf_sw,signoff,28.9,0.0,8.2,,,,,speed_grade.rst
+run3_top,jessamine_pbuf,signoff,25.3,0.0,8.8,,,,,speed_grade.rst
+run3_sw,pbuf_sw,signoff,17.0,0.0,1.4,,,,,speed_grade.rst
+release_1_3_record_top,jessamine_pbuf,signoff,25.3,0.0,8.7,0,0,6200,37542,speed_grade.rst
+release_1_3_record_sw,pbuf_sw,signoff,17.0,0.0,1.4,0,0,962,6518,speed_grade.rst
