@@ -47,3 +47,5 @@ run3_top,jessamine_pbuf,signoff,25.3,0.0,8.8,,,,,speed_grade.rst
 run3_sw,pbuf_sw,signoff,17.0,0.0,1.4,,,,,speed_grade.rst
 release_1_3_record_top,jessamine_pbuf,signoff,25.3,0.0,8.7,0,0,6200,37542,speed_grade.rst
 release_1_3_record_sw,pbuf_sw,signoff,17.0,0.0,1.4,0,0,962,6518,speed_grade.rst
+release_1_3_top,jessamine_pbuf,signoff,25.3,0.0,8.7,0,0,6200,37542,speed_grade.rst
+release_1_3_sw,pbuf_sw,signoff,17.0,0.0,1.4,0,0,962,6518,speed_grade.rst

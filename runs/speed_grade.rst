@@ -215,7 +215,9 @@ left after its own rounds (the router reported it, and no stage acted on it). Th
 now route the nets around each fault of the router's report again until the report is clean (one round of
 90 nets here). Run ``release_1_3_record`` then built both levels again and gave SIGNOFF PASS at both
 levels, and the project's checks, the RTL equivalence runs, the copy and spare checks and the hand-off
-read-back passed.
+read-back passed. Run ``release_1_3`` (``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of
+commit 3c58f6b with an empty ``build/``, 61 minutes) gave SIGNOFF PASS at both levels with every figure
+equal to the record, and the same checks passed in it.
 
 .. list-table:: Sign-off and project checks, run ``release_1_3_record``
    :header-rows: 1
