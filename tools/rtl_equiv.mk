@@ -130,3 +130,38 @@ rtl-equiv-broken:
 	$(call rtl_equiv_break_copy,head,pbuf_port.sv,$(RTL_EQUIV_HEAD_LOAD),$(RTL_EQUIV_HEAD_WRONG),gen_port[1].u_port.tag_head)
 	$(call rtl_equiv_copy_missing)
 	$(call rtl_equiv_copy_unlisted)
+
+# ECO 2's RTL with HOLD held clear, against release 1.3's
+# The copy ties HOLD to 0 in place of its register, so that it is clear from the first cycle. It must equal
+# this tree's RTL, and a copy that also reads POWER at bit 3 of CTRL must not.
+RTL_EQUIV_HOLD_CLEAR := $(RTL_EQUIV_DIR)/hold_clear
+RTL_EQUIV_HOLD_EDITS := "logic        hold_q;" "wire         hold_q = 1'b0;" \
+  "hold_q <= 1'b0;" "" "hold_q <= xfer_wdata[2];" ""
+RTL_EQUIV_CTRL_READ := ADDR_CTRL: read_value = {29'd0, hold_q, isolate_q, power_q};
+RTL_EQUIV_CTRL_WRONG := ADDR_CTRL: read_value = {28'd0, power_q, hold_q, isolate_q, power_q};
+
+# Copy the patched RTL with HOLD tied clear: folder, further replacements (old and new text)
+define rtl_equiv_hold_clear
+rm -rf $(1)
+mkdir -p $(1)
+cp -r $(ECO2_SOURCES)/rtl design.json $(1)/
+set -- $(RTL_EQUIV_HOLD_EDITS) $(2); while [ $$# -gt 0 ]; do \
+  python3 scripts/break_register_copy.py $(1)/rtl/pbuf_regs.sv $(1)/rtl/pbuf_regs.sv --replace "$$1" "$$2" || exit 1; \
+  shift 2; done
+endef
+
+.PHONY: rtl-equiv-eco2 rtl-equiv-eco2-broken
+rtl-equiv-eco2: $(ECO2_SOURCES)/applied
+	$(call rtl_equiv_hold_clear,$(RTL_EQUIV_HOLD_CLEAR))
+	tools/rtl_equiv.sh jessamine_pbuf . design.json $(RTL_EQUIV_HOLD_CLEAR) design.json \
+	  $(RTL_EQUIV_HOLD_CLEAR)/jessamine_pbuf --gates cells
+
+rtl-equiv-eco2-broken: $(ECO2_SOURCES)/applied
+	$(call rtl_equiv_hold_clear,$(RTL_EQUIV_BROKEN)/extra_bit,"$(RTL_EQUIV_CTRL_READ)" "$(RTL_EQUIV_CTRL_WRONG)")
+	if tools/rtl_equiv.sh jessamine_pbuf . design.json $(RTL_EQUIV_BROKEN)/extra_bit design.json \
+	  $(RTL_EQUIV_BROKEN)/extra_bit/jessamine_pbuf --gates cells > $(RTL_EQUIV_BROKEN)/extra_bit.log 2>&1; then \
+	  cat $(RTL_EQUIV_BROKEN)/extra_bit.log; echo "rtl_equiv: HOLD's patch with an extra CTRL bit passed"; exit 1; fi
+	if ! grep -q 'Verdict: NOT-EQUIVALENT' $(RTL_EQUIV_BROKEN)/extra_bit/jessamine_pbuf/check.out; then \
+	  cat $(RTL_EQUIV_BROKEN)/extra_bit.log; echo "rtl_equiv: the extra CTRL bit failed for another reason"; exit 1; fi
+	grep -h 'differs at\|failing point' $(RTL_EQUIV_BROKEN)/extra_bit.log | head -4
+	echo "rtl_equiv: HOLD's patch with an extra CTRL bit fails, as it must"
