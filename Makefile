@@ -81,7 +81,10 @@ synth: $(SYNTH_DIR)/pbuf_sw.v $(SYNTH_DIR)/jessamine_pbuf.v
 -include flow/closure.mk
 -include checks/clock_latency.mk
 
-# Equivalence of the gated RTL with release 1.1, and the load enables' duty on the workloads
+# Metal-only ECO 2 on release 1.3
+-include eco/eco.mk
+
+# Equivalence of the RTL with earlier releases, and the load enables' duty on the workloads
 -include tools/rtl_equiv.mk
 -include checks/enable_duty.mk
 

@@ -28,6 +28,7 @@ def arguments():
     parser.add_argument("--max-distance", type=float, required=True,
                         help="largest allowed distance in um from a point of the rows to a spare of each kind")
     parser.add_argument("--sample", type=float, default=2.0, help="pitch in um of the sampled points")
+    parser.add_argument("--used", help="list of the spares that an ECO wired, with the net of each pin it uses")
     return parser.parse_args()
 
 
@@ -82,6 +83,24 @@ def read_spare_list(path):
     if not spares:
         raise LayoutError(f"{path} lists no spare cells")
     return spares
+
+
+def read_used_list(path):
+    """Spares that an ECO wired: name, master, role and PIN=NET for each pin it connected."""
+    used = {}
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            if line.startswith("#") or not line.strip():
+                continue
+            words = line.split()
+            pins = dict(word.split("=", 1) for word in words[3:] if "=" in word)
+            if len(words) < 4 or len(pins) != len(words) - 3:
+                raise LayoutError(f"{path}:{number}: expected name, master, role and PIN=NET pairs, found "
+                                  f"{line.strip()!r}")
+            used[words[0]] = {"master": words[1], "role": words[2], "pins": pins}
+    if not used:
+        raise LayoutError(f"{path} lists no used spare")
+    return used
 
 
 def statements(path):
@@ -220,9 +239,35 @@ def main():
         if len(failures) <= 30:
             print(f"FAIL: {message}")
 
+    def check_wired(name, pin, direction, net, listed):
+        """A pin that the ECO wired is on its listed net, which has a driver and a load besides the spare."""
+        if net != listed:
+            fail(f"spare {name}: pin {pin} is on {net or 'no net'}, listed on {listed}")
+            return
+        others = [pair for pair in layout["nets"][net] if pair != (name, pin)]
+        drivers = [instance for instance, other_pin in others if instance != "PIN" and
+                   masters.get(components[instance]["master"], {}).get("pins", {}).get(other_pin) == "OUTPUT"]
+        if direction == "INPUT" and (len(drivers) != 1 or
+                                     TIE_MASTER.match(components[drivers[0]]["master"])):
+            fail(f"spare {name}: input {pin} on {net} is driven by {', '.join(drivers) or 'nothing'}, not by "
+                 f"one logic cell")
+        elif direction == "OUTPUT" and (drivers or len(others) == 0):
+            fail(f"spare {name}: output {pin} on {net} has {len(drivers)} other drivers and {len(others)} pins")
+        else:
+            wired_pins[name] += 1
+
+    wired_pins = Counter()
     masters, site_height = read_lefs(options.lef)
     expected = read_spare_list(options.list)
     print(f"{CHECK}: {len(expected)} spares expected from {options.list}")
+    used = read_used_list(options.used) if options.used else {}
+    if used:
+        print(f"{CHECK}: {len(used)} of them wired by the ECO, from {options.used}")
+    for name, entry in sorted(used.items()):
+        if name not in expected:
+            fail(f"used spare {name} is not on the spare list")
+        elif expected[name]["master"] != entry["master"]:
+            fail(f"used spare {name} is listed as {entry['master']}, placed as {expected[name]['master']}")
     print(f"{CHECK}: reading {options.def_file}")
     layout = read_def(options.def_file, options.prefix)
     components = layout["components"]
@@ -268,6 +313,10 @@ def main():
                     fail(f"spare {name}: supply pin {pin} is on {supply}, not {wanted}")
                 continue
             net = pin_net.get((name, pin))
+            wired = used.get(name, {}).get("pins", {})
+            if pin in wired:
+                check_wired(name, pin, direction, net, wired[pin])
+                continue
             if direction == "INPUT":
                 if net is None:
                     fail(f"spare {name}: input {pin} is floating")
@@ -289,6 +338,8 @@ def main():
                     described = ", ".join(driver if isinstance(driver, str) else f"{driver[0]} ({driver[1]})"
                                           for driver in drivers) or "nothing"
                     fail(f"spare {name}: input {pin} on net {net} is driven by {described}, not by one tie cell")
+                elif used and tie_drivers[0][0] != f"{name}_{pin}_tie":
+                    fail(f"spare {name}: input {pin} is on the tie {tie_drivers[0][0]}, not on its own")
                 else:
                     ties.add(tie_drivers[0][0])
                     tie_loads[tie_drivers[0][0]] += 1
@@ -308,6 +359,14 @@ def main():
                 if supply != wanted:
                     fail(f"tie {tie}: supply pin {pin} is on {supply}, not {wanted}")
 
+    # Every pin on the ECO's list must have been checked
+    for name, entry in sorted(used.items()):
+        if name in present and wired_pins[name] != len(entry["pins"]):
+            fail(f"spare {name}: {wired_pins[name]} of its {len(entry['pins'])} listed pins are wired as listed")
+    if used:
+        print(f"{CHECK}: {sum(wired_pins.values())} pins of {len(used)} used spares wired as listed, the other "
+              f"{len(set(present) - set(used))} spares tied as placed")
+
     # Count the spares by kind among the level's cells
     cells = sum(1 for component in components.values()
                 if component["master"] in masters and not UNCOUNTED_MASTER.match(component["master"]))
@@ -325,12 +384,18 @@ def main():
     points = sample_points(layout, site_height, options.sample)
     centres = defaultdict(list)
     for name, component in present.items():
-        if component["place"] is None or component["master"] not in masters:
+        if component["place"] is None or component["master"] not in masters or name in used:
             continue
         width, height = masters[component["master"]]["size"]
         centres[component["master"]].append((component["place"][0] / units + width / 2,
                                              component["place"][1] / units + height / 2))
+    if used:
+        print(f"{CHECK}: distances count the spares that are still free, and the bound of "
+              f"{options.max_distance} um is reported, not judged, since the ECO has used some")
     for kind in sorted(kinds):
+        if not centres[kind]:
+            fail(f"no free {kind} is left")
+            continue
         farthest = 0.0
         where = None
         for x, y in points:
@@ -339,7 +404,9 @@ def main():
                 farthest = nearest
                 where = (x, y)
         print(f"{CHECK}: {kind:26s} {kinds[kind]:5d} {farthest:13.1f}  ({where[0]:.1f}, {where[1]:.1f})")
-        if farthest > options.max_distance:
+        if farthest > options.max_distance and used:
+            print(f"{CHECK}: note: {kind} now farther than {options.max_distance} um from some rows")
+        elif farthest > options.max_distance:
             fail(f"a point of the rows at ({where[0]:.1f}, {where[1]:.1f}) um is {farthest:.1f} um from the "
                  f"nearest {kind}, over {options.max_distance} um")
     print(f"{CHECK}: {len(points)} points sampled every {options.sample} um over the rows")
