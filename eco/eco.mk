@@ -247,3 +247,10 @@ $(foreach corner,SS FF,$(eval $(call eco2_paths,release,$(LAYOUT_DIR)/jessamine_
 .PHONY: eco2-paths
 .NOTPARALLEL: eco2-paths
 eco2-paths: $(foreach name,release eco2,$(foreach corner,SS FF,$(ECO2)/paths/$(name)_$(corner).log))
+
+# Worst paths by group of the ECO's top, beside those of release 1.3 from make closure-paths
+.PHONY: eco2-closure-paths
+eco2-closure-paths: $(ECO2_LAYOUT)/final.def
+	$(MAKE) --no-print-directory closure-paths CLOSURE_DIR=$(ECO2)/closure-paths \
+	  CLOSURE_TOP_NETLIST=$(ECO2_LAYOUT)/final.v CLOSURE_TOP_SPEF=$(BUILD)/signoff/$(ECO2_CONFIG)/parasitics/%.spef \
+	  CLOSURE_TOP_REPORT=$(BUILD)/signoff/$(ECO2_CONFIG)/report.json

@@ -18,10 +18,20 @@ CLOSURE_CORNERS := SS FF
 jessamine_pbuf_CLOSURE_MODES := func func_swoff scan_shift
 pbuf_sw_CLOSURE_MODES := func scan_shift
 
+# List the layouts and reports named
+# A layout named on the command line, such as an ECO's, can be older than the sections already made from
+# another, so every session also depends on this list and runs again when it changes.
+CLOSURE_INPUTS = $(CLOSURE_TOP_NETLIST) $(CLOSURE_TOP_SPEF) $(CLOSURE_TOP_REPORT) \
+  $(CLOSURE_SW_NETLIST) $(CLOSURE_SW_SPEF) $(CLOSURE_SW_REPORT)
+$(CLOSURE_DIR)/inputs.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "$(CLOSURE_INPUTS)" | cmp -s - $@ || echo "$(CLOSURE_INPUTS)" > $@
+
 # Run one timer session of a level, mode and corner
 # 1: level, 2: mode, 3: corner
 define closure_session
 $(CLOSURE_DIR)/$(1)/$(2)_$(3).txt: flow/path_groups.tcl $(wildcard constraints/*.sdc) $($(1)_CLOSURE_REPORT) \
+  $(CLOSURE_DIR)/inputs.txt \
   $(CLOSURE_SW_NETLIST) $(subst %,$(3),$(CLOSURE_SW_SPEF)) \
   $(if $(filter jessamine_pbuf,$(1)),checks/flat_design.tcl $(CLOSURE_TOP_NETLIST) $(subst %,$(3),$(CLOSURE_TOP_SPEF)))
 	@mkdir -p $$(@D)

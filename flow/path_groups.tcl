@@ -59,6 +59,20 @@ if {$::env(LEVEL) eq "jessamine_pbuf"} {
   puts "reading $sdc_file"
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
+
+  # Free the enables of clock gates held open
+  # Shift holds the test enable of each bank's clock gate at 1, and the timer then passes no rising edge
+  # through the gate, which leaves the bank's flip-flops and SRAM untimed. Take such a pin as don't care,
+  # as the flat design of the top does.
+  foreach gate [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"] {
+    foreach name {ENA SE} {
+      set pin [get_pins [get_full_name $gate]/$name]
+      if {[sta::pin_sim_logic_value $pin] eq "1"} {
+        puts "path groups: [get_full_name $pin] is held at 1 and taken as don't care"
+        set_logic_dc $pin
+      }
+    }
+  }
 }
 if {[llength $unannotated] > 0} {
   lappend failures "[llength $unannotated] loaded nets have no parasitics ([lrange $unannotated 0 4])"
@@ -73,11 +87,15 @@ if {![file readable $report_file]} {
   lappend failures "no sign-off report at $report_file"
 } else {
   set channel [open $report_file]
-  set figures [dict get [json::json2dict [read $channel]] figures]
+  set text [read $channel]
   close $channel
+  if {[catch {dict get [json::json2dict $text] figures} figures] || [catch {dict size $figures}]} {
+    lappend failures "the sign-off report $report_file has no figures section"
+    set figures {}
+  }
   foreach check {setup hold} {
     set key ${check}_slack_${mode}_${corner}_ns
-    if {![dict exists $figures $key]} {
+    if {![dict exists $figures $key] || ![string is double -strict [dict get $figures $key]]} {
       lappend failures "the sign-off report has no figure $key"
       continue
     }
@@ -226,8 +244,24 @@ set worst_paths {}
 foreach entry [lrange [lsort -real -index 0 $ranked] 0 2] {
   lassign $entry slack start finish
   set selection [list -path_delay $path_side -through $start -to $finish]
+
+  # Capture the path as JSON
+  # Clk at 833.3 ps and pclk share no common period, so every search repeats warning 1010, and one printed
+  # during the capture lands ahead of the JSON, which the parser then reads as the number 1010. Hold the
+  # warning back for the capture and accept only a report that is JSON from its first character.
+  suppress_msg 1010
   sta::with_output_to_variable text [list report_checks {*}$selection -format json]
-  set parts [contributors [lindex [dict get [json::json2dict $text] checks] 0]]
+  unsuppress_msg 1010
+  set reported {}
+  if {[regexp {^\{"checks": \[} $text] && ![catch {dict get [json::json2dict $text] checks} checks]} {
+    set reported [lindex $checks 0]
+  }
+  if {![dict exists $reported endpoint] || [dict get $reported endpoint] ne [get_full_name $finish]} {
+    lappend failures "no readable report of the path to [get_full_name $finish],\
+      it begins \"[lindex [split [string trim $text] "\n"] 0]\""
+    continue
+  }
+  set parts [contributors $reported]
   dict set parts slack $slack
   lappend worst_paths [list [get_full_name $start] [get_full_name $finish] $parts [limit $path_side $parts]]
   puts "path [get_full_name $start] to [get_full_name $finish]"
