@@ -225,24 +225,25 @@ runs/eco2_closeup.png: $(ECO2_LAYOUT)/closeup.png
 eco2-pictures: doc/layout_jessamine_pbuf_eco2.png runs/eco2_closeup.png
 
 # Timing of the new paths and of the clock leaf that the HOLD flip-flop joined, at SS and FF, each in a
-# session of its own, on sign-off's parasitics. The release is reported too, for the leaf's arrivals before.
+# session of its own. Both tops are read with the extraction of their hand-off views, since the release's own
+# top is not signed off in release 1.4's run, and the release gives the leaf's arrivals before the ECO.
 ECO2_CLOCK_LEAF = $(shell awk '!/^\#/ { for (i = 4; i <= NF; i++) if ($$i ~ /^CLK=/) { sub(/^CLK=/, "", $$i); print $$i } }' $(ECO2_USED))
 ECO2_TIMER := sta -no_splash -exit -threads 4
 
 # 1: name, 2: top netlist, 3: top parasitics, 4: used spares, 5: corner
 define eco2_paths
-$(ECO2)/paths/$(1)_$(5).log: $(2) flow/eco/new_paths.tcl checks/flat_design.tcl $(ECO2_USED)
+$(ECO2)/paths/$(1)_$(5).log: $(2) $(3) flow/eco/new_paths.tcl checks/flat_design.tcl $(ECO2_USED)
 	@mkdir -p $$(@D)
 	LEVEL=jessamine_pbuf BUILD_DIR=$(ECO2)/paths MODE=func CORNER=$(5) SDC_FILE=$(TOP_SDC) \
 	  TOP_NETLIST=$(2) SW_NETLIST=$(LAYOUT_DIR)/pbuf_sw/final.v TOP_SPEF=$(3) \
-	  SW_SPEF=$(BUILD)/signoff/pbuf_sw_1g2/parasitics/$(5).spef USED_SPARES=$(4) CLOCK_NET=$$(ECO2_CLOCK_LEAF) \
+	  SW_SPEF=$(LAYOUT_DIR)/pbuf_sw/handoff/pbuf_sw_$(5).spef USED_SPARES=$(4) CLOCK_NET=$$(ECO2_CLOCK_LEAF) \
 	  $(ECO2_TIMER) flow/eco/new_paths.tcl > $$@.tmp 2>&1 || { grep '^FAIL' $$@.tmp; tail -5 $$@.tmp; exit 1; }
 	@grep -q '^new paths: done' $$@.tmp || { tail -5 $$@.tmp; echo "eco2: the path report did not finish"; exit 1; }
 	@mv $$@.tmp $$@
 	@grep '^result' $$@ | grep -v clock_sink
 endef
-$(foreach corner,SS FF,$(eval $(call eco2_paths,eco2,$(ECO2_LAYOUT)/final.v,$(BUILD)/signoff/$(ECO2_CONFIG)/parasitics/$(corner).spef,$(ECO2_USED),$(corner))))
-$(foreach corner,SS FF,$(eval $(call eco2_paths,release,$(LAYOUT_DIR)/jessamine_pbuf/final.v,$(BUILD)/signoff/jessamine_pbuf_1g2/parasitics/$(corner).spef,,$(corner))))
+$(foreach corner,SS FF,$(eval $(call eco2_paths,eco2,$(ECO2_LAYOUT)/final.v,$(ECO2_LAYOUT)/handoff/jessamine_pbuf_$(corner).spef,$(ECO2_USED),$(corner))))
+$(foreach corner,SS FF,$(eval $(call eco2_paths,release,$(LAYOUT_DIR)/jessamine_pbuf/final.v,$(LAYOUT_DIR)/jessamine_pbuf/handoff/jessamine_pbuf_$(corner).spef,,$(corner))))
 
 .PHONY: eco2-paths
 .NOTPARALLEL: eco2-paths
