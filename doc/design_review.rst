@@ -15,7 +15,9 @@ release 1.2 adds clock gates in front of register groups and six SRAMs. It was r
 description in the same way, before the RTL was written, and those rows are marked R6. The 1.2 GHz speed grade of release 1.3 copies two registers and re-splits the
 partition's budgets. Its change description was reviewed in the same way before the RTL was written, and
 those rows are marked R7, and each passes in run ``release_1_3_record`` with the project's checks on its
-layouts. The last column names the test or run that covers the row. Rows R1 to R6 pass on release 1.2 (run ``release_1_2_record``
+layouts. ECO 2 of release 1.4 adds the HOLD field of CTRL from spare cells on the routed release 1.3 top.
+Its change description was read in the same way, by one reader who had only the requirements, the plan
+and that description, before the patch was written, and those rows are marked R8. The last column names the test or run that covers the row. Rows R1 to R6 pass on release 1.2 (run ``release_1_2_record``
 and the project's checks on its final netlists). Every row up to R5 passes on the released designs of releases
 1.0 and 1.1 (release run ``release_1``, run ``eco1_record``, and the project's checks on the same final
 netlists, recorded in ``runs/``).
@@ -375,3 +377,100 @@ netlists, recorded in ``runs/``).
        with every input on a tie cell and every output open.
      - ``make spare-check`` (and ``make spare-check-broken``), the project's checks and sign-off on the
        final layouts.
+   * - R8.1
+     - The edge rule names internal ``clk`` edges that no port shows, so neither a user nor a bench written
+       from the interface can place an event at W-1. What holds once the HOLD write has returned
+       ``pready`` is not said, and a counter write at W+1 cannot happen through APB.
+     - high
+     - The interface document gives the rule by event edge and adds what a user sees: after the ``pready``
+       of the write that sets HOLD no event changes a counter, so the nine counters read one after another
+       give the values of one edge. It states that a counter write cannot meet the last increments.
+     - Bench run ``apb``: nine trials find W and C from ACCEPT0-3 and check that every counter fits one edge,
+       with events of each counter at offsets -2 to +1 from W and C, and read all nine counters twice after
+       ``pready`` while traffic goes on. ``make eco2-bench-release`` shows the run failing on release 1.3.
+   * - R8.2
+     - HOLD shares byte 0 of CTRL with POWER and ISOLATE, so every write of HOLD also writes them. A write of
+       0x4 from ON clears POWER and starts a power-down.
+     - medium
+     - The interface document tells software to read CTRL and write back POWER and ISOLATE with HOLD, and
+       gives the 0x4 case. A CTRL write without ``pstrb[0]`` changes none of the three fields.
+     - Bench run ``apb``: HOLD set and cleared by read-modify-write, writes with ``pstrb`` 1110 and 0000
+       that leave all three fields, read-back of 0x5 after a write of 0xfffffffd. The power runs pass on
+       the patched design. A write of 0x4 from ON is not simulated.
+   * - R8.3
+     - Only ``rst_n`` is named as HOLD's reset. What ``presetn``, the power sequencer or a power cycle of
+       VDD_SW do to it, and what a read right after the core reset returns, are open.
+     - medium
+     - HOLD is cleared by ``rst_n`` alone, and the interface document says that the other resets and the
+       power sequencer leave it, and that an access served in the first cycle after the core reset's
+       release reads it clear.
+     - Bench run ``apb``: ``presetn`` alone with HOLD set keeps CTRL at 0x5 and the counters still, and a
+       CTRL read served in the first cycle after ``rst_n`` reads 0x1. A power cycle of VDD_SW with HOLD set
+       and a reset in each cycle of a HOLD write's handshake are not simulated.
+   * - R8.4
+     - The gate mapping names nets that may not exist as assumed. The reset must be the synchronized core
+       reset, the read-back must use the held ``clk`` side address and direction, the write enable must
+       include ``pstrb[0]``, and if the ID term's inverter feeds other bits, only bit 2's branch may move.
+     - high
+     - The wiring stage traces every net back from named registers and stops if a cell on the way is not
+       the expected kind: the CTRL fields' own next-state gates give the CTRL write enable (with
+       ``pstrb[0]``), its inverse and the core reset in both polarities, and the read tree of bit 2 gives
+       the ID term. Only the AND5 input of bit 2 moves, and the inverter keeps its other loads.
+     - Sign-off equiv and rtl of the ECO's netlist against the patched RTL, crossings and constrained.
+       ``make eco2-spare-check`` against ``eco/eco2/spares.txt``.
+   * - R8.5
+     - The new clock sink loads one leaf, and the paths into and out of HOLD are two or three gates long,
+       so hold at FF is at risk. The only cells left to mend it would be spare buffers.
+     - medium
+     - The flip-flop joins the ungated leaf of the other CTRL fields. The paths and the leaf are timed at
+       SS and FF, before and after.
+     - ``make eco2-paths`` (slack through each used spare and the leaf's arrivals), sign-off slack, clocks
+       and electrical in every mode and corner, ``checks/clock_tree`` after the new sink.
+   * - R8.6
+     - "The one non-scan flip-flop" is wrong, since the reset synchronizers are off the chains too. In
+       capture HOLD's value is not controlled, and the pulse registers and bit 2 of the read data then
+       see an unknown input.
+     - low
+     - The integration notes name HOLD's flip-flop beside the reset synchronizers as the functional
+       flip-flops off the chains, and tell a test program to take it as unknown. No test-mode term was
+       added, since that would take another spare gate for a loss that no ATPG run has measured.
+     - Scan shift through all 12 chains on the ECO's netlist (``checks/scan_shift``), four-state reset run
+       (``checks/reset_x``).
+   * - R8.7
+     - The frozen table may leave out what the ECO claims is unchanged: the cells and their places, fill,
+       the power grid above M7, the partition and the scan order.
+     - medium
+     - ``[frozen]`` keeps ports, base layers (every cell in its place, fill too), pins, pin order, outline
+       and the clock tree with only the new sink excepted. The partition's layout is not touched and is
+       signed off again from the same build.
+     - Sign-off frozen, drc and lvs of the ECO's configuration, sign-off of ``pbuf_sw_1g2``, and ``make
+       eco2-wiring`` (no cell moved, added or removed; the changed layers). A layer-by-layer comparison of
+       the two GDS files was not made.
+   * - R8.8
+     - HOLD held clear must be a state (``hold_q`` at 0), not an input rule, or the loads of POWER and
+       ISOLATE with ``pwdata[2]`` high go unchecked. The netlist proof must pair the spare flip-flop with
+       ``hold_q`` although it stores HOLD from its D pin and drives it inverted.
+     - high
+     - The RTL proof takes a copy in which ``hold_q`` is a wire tied to 0, and compares it with release 1.3
+       register by register. Sign-off's equiv and rtl compare the ECO's netlist with the patched RTL.
+     - ``make rtl-equiv-eco2`` (8,753 registers paired) and ``make rtl-equiv-eco2-broken``, in which a copy
+       that also reads POWER at bit 3 fails. Sign-off equiv and rtl. A proof of the ECO's netlist with HOLD
+       forced against release 1.3's netlist was not made.
+   * - R8.9
+     - Mutants that the named tests could miss: the increment gated instead of the pulse register (one edge
+       later), NOFREE left ungated, HOLD reset by ``presetn``, partial counter writes blocked while held.
+     - medium
+     - The bench aims events of every counter at the edges around W and C, loads counters with several
+       strobes while held, and matches a counter write and the HOLD write to one ``pclk`` phase so that
+       their edges can be compared.
+     - Each of these mutants, and HOLD without reset, without pulse gating and read at bit 3, fails the
+       ``apb`` run. Sign-off coverage and mutants on the patched design.
+   * - R8.10
+     - The limits cited are the 1.2 GHz grade's, while the plan sets the core clock at 1.0 GHz. The
+       acceptance checks of the final netlist (clamps, the four-state run with VDD_SW off) are not named.
+     - low
+     - The 1.2 GHz grade is release 1.3's, whose clock the specification gives (section Clocks and resets)
+       and the lock holds. The ECO's configuration includes them unchanged, and the project's checks run on
+       the ECO's netlist.
+     - Sign-off lock of the ECO's configuration, ``make eco2-checks`` (clamps, isolation, reset X, scan
+       shift, SLVT, flat timing, clock tree, IR sum, outline).

@@ -595,6 +595,13 @@ The slice has 12 scan chains. No chain crosses a supply domain or a clock, and t
 flip-flops are left out of the chains, as are the spare flip-flops. Chains 0, 1, 3, 4, 6 and 7 return their
 data inverted.
 
+Release 1.4 holds CTRL.HOLD in a spare flip-flop (``spare_4_dffhqnx1_1``). Besides the reset synchronizers
+it is the one functional flip-flop on no chain, because a metal-only change cannot add a scan flip-flop or
+restitch a chain. In shift and capture it loads from its functional logic, whose inputs the chains drive,
+so its value is not controlled. Its output gates the nine pulse registers of the event counters and bit 2
+of the read data, and a test program must take it as an unknown input there. No ATPG run was made on
+either release.
+
 .. list-table:: Scan chains, final netlists of run release_1_3_record
    :header-rows: 1
    :widths: 14 12 30 14 30

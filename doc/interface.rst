@@ -311,12 +311,19 @@ registers sit in the ``clk`` domain, and they are reset by ``rst_n`` only.
      - ISOLATE
      - 0
      - Take the switched domain out of use. Upper allocation and new upper accesses stop.
-   * - 31:2
+   * - 2
+     - HOLD
+     - 0
+     - Stop the nine event counters. Events that occur while it is set are lost (release 1.4).
+   * - 31:3
      -
      - 0
      - Read as zero
 
-A write to CTRL takes effect only when ``pstrb[0]`` is high, and then it loads both fields.
+A write to CTRL takes effect only when ``pstrb[0]`` is high, and then it loads all three fields. Because
+they share byte 0, a write that is meant to change HOLD alone must carry the current POWER and ISOLATE.
+Read CTRL first and write the value back with bit 2 changed. A write of 0x4 from ON, for example, also
+clears POWER and starts a power-down in the order that the power sequencer gives it.
 
 .. list-table:: STATUS
    :header-rows: 1
@@ -374,6 +381,31 @@ the walk pipeline for MISS, and the allocator's status-2 decision for NOFREE. MI
 is sent again after a shootdown cancelled the port's translation. A write loads a counter, byte by byte
 as ``pstrb`` selects. If a write and an increment of the same counter fall on the same edge, the write wins
 and that event is not counted.
+
+While CTRL.HOLD is set, no counter counts an event, and the events of that time are lost. Writes still load
+the counters and reads return them. An event is counted exactly when HOLD is clear as it stands after the
+event's edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Event edge
+     - Counted
+   * - Before edge W, at which the CTRL write that sets HOLD takes effect
+     - Yes, at the second edge after the event as before, so the last increments fall at W+1
+   * - From W up to the edge before C, at which the write that clears HOLD takes effect
+     - No
+   * - From C on
+     - Yes, the first increment at C+2
+
+Because a CTRL write takes effect before its ``pready``, no event changes a counter after the ``pready`` of
+a write that sets HOLD, and the nine counters read one after another while HOLD stays set all give their
+values at one edge. The next APB access is served only after the CTRL write's handshake has ended, several
+``pclk`` cycles later, so a counter write cannot meet one of the last increments at W+1. HOLD does not stop requests, walks or
+allocations, and it does not change when an event is counted once counting resumes. HOLD is cleared by
+``rst_n`` alone. ``presetn``, the power sequencer and a power cycle of VDD_SW leave it as it is, and an
+access served in the first cycle after the core reset's release reads it clear.
 
 APB slave
 ---------

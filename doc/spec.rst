@@ -10,7 +10,8 @@ when the page is freed. Banks 4 to 7 are supplied from VDD_SW, a rail that the b
 card runs at half rate.
 
 The block is built in ASAP7 for 1.2 GHz at the slow corner (SS, 0.63 V, 100 C), the speed grade of
-release 1.3. Release 1.2 is the same design at 1.0 GHz. It has about 50,000
+release 1.3. Release 1.4 adds the HOLD field of CTRL, which stops the event counters, to release 1.3 as a
+metal-only change (ECO 2, see RTL freeze). Release 1.2 is the same design at 1.0 GHz. It has about 50,000
 standard cells and 10 SRAM macros. The pins, registers and protocols are specified in the jessamine-pbuf
 interface document, and the results of the design review are kept in Design review.
 
@@ -675,3 +676,16 @@ levels to GDS and through the whole sign-off. From then on a change to the RTL n
 report, a review or a failing test, written in its commit, and is made as an ECO on the frozen database.
 Coverage runs in CI from the freeze on. The outline (253.44 x 158.4 um) is to join the locked limits at
 freeze; until the locked limits carry it, the floorplan check of the project holds it.
+
+An ECO keeps ``rtl/`` and ``tb/`` as they were released, so that the build makes the released database
+again, and carries its RTL and bench changes as patches under ``eco/`` that the build applies to a copy.
+A metal-only ECO (ECO 2 of release 1.4) changes no cell, place or fill of the released layout, only wires
+and vias, and builds its function from the spare cells. It is signed off with a configuration of its own
+that includes the locked limits and freezes the base layers against the released database. Its patched
+RTL with the new function held off is proved equal to the released RTL.
+
+ECO 2 adds HOLD at bit 2 of CTRL. The field is set and cleared by software, reset by the core reset, and
+stops the pulse registers of the nine event counters from taking events, so that all counters stop at one
+edge. The rule for events near the edges at which it is set and cleared is given in the interface document
+(section Registers). Its flip-flop is a spare DFFHQNx1 with its reset in the data logic, on the clock leaf
+of the other CTRL fields, and on no scan chain.
