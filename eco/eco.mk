@@ -255,3 +255,12 @@ eco2-closure-paths: $(ECO2_LAYOUT)/final.def
 	$(MAKE) --no-print-directory closure-paths CLOSURE_DIR=$(ECO2)/closure-paths \
 	  CLOSURE_TOP_NETLIST=$(ECO2_LAYOUT)/final.v CLOSURE_TOP_SPEF=$(BUILD)/signoff/$(ECO2_CONFIG)/parasitics/%.spef \
 	  CLOSURE_TOP_REPORT=$(BUILD)/signoff/$(ECO2_CONFIG)/report.json
+
+# Changed nets and layers against the release, and the used spares' distances
+$(ECO2)/wiring.txt: $(ECO2_LAYOUT)/final.def $(ECO2_START) $(ECO2_USED) scripts/eco_wiring.py
+	python3 scripts/eco_wiring.py $(ECO2_START) $< --used $(ECO2_USED) > $@.tmp || { cat $@.tmp; exit 1; }
+	@mv $@.tmp $@
+	@cat $@
+
+.PHONY: eco2-wiring
+eco2-wiring: $(ECO2)/wiring.txt
