@@ -149,7 +149,7 @@ signoff: pictures eco2 eco2-synth eco2-sources eco2-pictures eco2-handoff
 	$(MAKE) --no-print-directory eco2-checks
 	$(MAKE) --no-print-directory rtl-equiv rtl-equiv-broken rtl-equiv-eco2 rtl-equiv-eco2-broken gate-mutants \
 	  copy-checks eco2-copy-checks spare-check spare-check-broken eco2-spare-check eco2-spare-check-broken \
-	  eco2-bench-release eco2-paths eco2-wiring
+	  eco2-bench-release eco2-bench-release-broken eco2-paths eco2-wiring
 	$(MAKE) --no-print-directory eco2-handoff-check
 
 # Continuous integration

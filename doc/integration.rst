@@ -775,6 +775,15 @@ or its tie sits on the wrong supply, or if a point of the rows is farther than 3
 kind. ``make spare-check-broken`` takes one spare input of the top off its tie in a copy of the DEF and
 passes only if the check fails on that copy.
 
+Release 1.4 uses seven spares of the top for ECO 2 (``spare_4_dffhqnx1_1``, ``spare_4_ao22x1_0``,
+``spare_4_aoi211x1_0``, ``spare_4_and2x2_0``, ``spare_22_nor2x1_0``, ``spare_22_aoi21x1_0`` and
+``spare_23_nand2x1_0``), listed with the net of each wired pin in ``eco/eco2/spares.txt``. Their tie cells
+stay in place and drive nothing. ``make eco2-spare-check`` fails if a used spare is not wired as listed or
+if any other spare has left its own ties, and ``make eco2-spare-check-broken`` shows it failing on a copy
+with a used input put back on its tie and on one with a free input floating. After ECO 2 the check reports
+the distances of the free spares without judging them: the farthest point of the top's rows is 30.3 um
+from a free AND2. 525 spares of the top and all 98 of ``u_sw`` remain for a later change.
+
 Estimates and open points
 -------------------------
 

@@ -402,10 +402,10 @@ event's edge:
 Because a CTRL write takes effect before its ``pready``, no event changes a counter after the ``pready`` of
 a write that sets HOLD, and the nine counters read one after another while HOLD stays set all give their
 values at one edge. The next APB access is served only after the CTRL write's handshake has ended, several
-``pclk`` cycles later, so a counter write cannot meet one of the last increments at W+1. HOLD does not stop requests, walks or
-allocations, and it does not change when an event is counted once counting resumes. HOLD is cleared by
-``rst_n`` alone. ``presetn``, the power sequencer and a power cycle of VDD_SW leave it as it is, and an
-access served in the first cycle after the core reset's release reads it clear.
+``pclk`` cycles later, so a counter write cannot meet one of the last increments at W+1. HOLD does not stop
+requests, walks or allocations, and it does not change when an event is counted once counting resumes. HOLD
+is cleared by ``rst_n`` alone. ``presetn``, the power sequencer and a power cycle of VDD_SW leave it as it
+is, and an access served in the first cycle after the core reset's release reads it clear.
 
 APB slave
 ---------

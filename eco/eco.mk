@@ -64,6 +64,16 @@ eco2-bench-release: $(ECO2_RELEASE_BENCH)/applied
 	  tail -n 3 $(ECO2_RELEASE_BENCH)/bench.log; echo "eco2: the extended bench did not fail on the release RTL"; exit 1; \
 	fi
 
+# The same target on a copy that also has the RTL patch must fail, since the bench passes there
+.PHONY: eco2-bench-release-broken
+eco2-bench-release-broken:
+	@mkdir -p $(ECO2)/broken
+	@if $(MAKE) --no-print-directory eco2-bench-release ECO2_RELEASE_BENCH=$(ECO2)/broken/fixed_bench \
+	  ECO2_BENCH_PATCHES="$(ECO2_BENCH_PATCHES) $(ECO2_RTL_PATCH)" > $(ECO2)/broken/bench_release.log 2>&1; then \
+	  echo "eco2: the bench check passed on the patched RTL"; exit 1; fi
+	@grep 'did not fail on the release RTL' $(ECO2)/broken/bench_release.log
+	@echo "eco2: the bench check fails on the patched RTL, as it must"
+
 # Synthesis of the patched top, with pbuf_sw as the same black box as the release's
 # The ECO's layout is compared with this netlist and with the patched RTL.
 ECO2_TOP_FILES = $(shell python3 scripts/design_files.py $(ECO2_DESIGN))
