@@ -34,6 +34,23 @@ jessamine_pbuf_1g2,setup_slack_ns,0.025278
 jessamine_pbuf_1g2,synth_cells,24528
 jessamine_pbuf_1g2,timed_endpoints,56921
 jessamine_pbuf_1g2,wire_length_um,493773
+jessamine_pbuf_1g2_eco2,bench_lines_per_cycle,3.456
+jessamine_pbuf_1g2_eco2,bench_read_latency_cycles,6
+jessamine_pbuf_1g2_eco2,bench_write_lines_per_cycle,3.044
+jessamine_pbuf_1g2_eco2,cell_area_um2,6200.03
+jessamine_pbuf_1g2_eco2,core_area_um2,38061.5
+jessamine_pbuf_1g2_eco2,die_area_um2,40144.9
+jessamine_pbuf_1g2_eco2,die_aspect,1.6
+jessamine_pbuf_1g2_eco2,excepted_endpoints,2238
+jessamine_pbuf_1g2_eco2,exceptions,19
+jessamine_pbuf_1g2_eco2,hold_slack_ns,0.008659
+jessamine_pbuf_1g2_eco2,max_delays_ns,0.8333
+jessamine_pbuf_1g2_eco2,period_ns,0.8333
+jessamine_pbuf_1g2_eco2,power_mw,74.6602
+jessamine_pbuf_1g2_eco2,setup_slack_ns,0.025655
+jessamine_pbuf_1g2_eco2,synth_cells,24975
+jessamine_pbuf_1g2_eco2,timed_endpoints,56924
+jessamine_pbuf_1g2_eco2,wire_length_um,494076
 jessamine_pbuf_eco1,bench_lines_per_cycle,3.456
 jessamine_pbuf_eco1,bench_read_latency_cycles,6
 jessamine_pbuf_eco1,bench_write_lines_per_cycle,3.044
