@@ -11,7 +11,9 @@ applies ``eco/eco2/rtl.patch`` and ``eco/eco2/bench.patch`` to a copy and runs t
 Figures name their run. Run ``eco2_trial`` was the ECO's layout of the working tree before the goals were
 written, of which only the wiring stage's net counts were read. Run ``eco2_check`` judged the same
 layout with ``signoff run --only frozen,slack,clocks,electrical,routing``. The final figures come from run
-``release_1_4_record`` (``make signoff SIGNOFF_FLAGS=--record``).
+``release_1_4_record`` (``make signoff SIGNOFF_FLAGS=--record``). The release run ``release_1_4``, from a clean
+checkout of commit cff1f07 with an empty ``build/``, gave SIGNOFF PASS with the release bars at both levels
+(29 and 32 items) and every figure equal to the record.
 
 The function
 ------------

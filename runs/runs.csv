@@ -52,3 +52,5 @@ release_1_3_sw,pbuf_sw,signoff,17.0,0.0,1.4,0,0,962,6518,speed_grade.rst
 eco2_check_top,jessamine_pbuf,signoff,25.7,0.0,8.7,,,,37542,eco2.rst
 release_1_4_record_top,jessamine_pbuf,signoff,25.7,0.0,8.7,0,0,6200,37542,eco2.rst
 release_1_4_record_sw,pbuf_sw,signoff,17.0,0.0,1.4,0,0,962,6518,eco2.rst
+release_1_4_top,jessamine_pbuf,signoff,25.7,0.0,8.7,0,0,6200,37542,eco2.rst
+release_1_4_sw,pbuf_sw,signoff,17.0,0.0,1.4,0,0,962,6518,eco2.rst
