@@ -48,15 +48,21 @@ module fakeram_256x128 (
     end
   end
 
-  // Publish the pins between edges, where a bench of the partition compares them with its grants
-  always @(negedge clk) begin
+  // Publish the pins that each rising edge samples, where a bench of the partition compares them with its grants
+  always @(posedge clk) begin
     if (bank >= 0) begin
       pbuf_tb_pkg::sram_ce[bank] = ce_in;
       pbuf_tb_pkg::sram_we[bank] = we_in;
       pbuf_tb_pkg::sram_addr[bank] = addr_in;
       pbuf_tb_pkg::sram_wdata[bank] = wd_in;
-      pbuf_tb_pkg::sram_edges[bank] = pbuf_tb_pkg::sram_edges[bank] + 1;
+      pbuf_tb_pkg::sram_rises[bank] = pbuf_tb_pkg::sram_rises[bank] + 1;
     end
+  end
+
+  // Count the falling edges, so that a bench can tell a second pulse in one cycle
+  always @(negedge clk) begin
+    if (bank >= 0)
+      pbuf_tb_pkg::sram_falls[bank] = pbuf_tb_pkg::sram_falls[bank] + 1;
 
     // No request is open, so no bank may be enabled
     if (pbuf_tb_pkg::quiet) begin

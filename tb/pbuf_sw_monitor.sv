@@ -69,12 +69,24 @@ module pbuf_sw_monitor (
   bit known [4] = '{default: 1'b0};
   logic [127:0] last_read [4];
 
-  // Pins that each SRAM must show after the last edge
+  // Pins that each SRAM must sample at its next rising edge
   logic due_ce [4];
   logic due_we [4];
   logic [7:0] due_addr [4];
   logic [127:0] due_wdata [4];
-  longint unsigned edges_seen [4] = '{default: 0};
+  int due_port [4];
+  longint unsigned rises_seen [4] = '{default: 0};
+  longint unsigned falls_seen [4] = '{default: 0};
+  longint cycle = 0;
+
+  // A gated macro clock may stop only where no access is due. With +sram_clock=gated an edge also needs one.
+  bit gated_only = 1'b0;
+
+  // Counts for the summary
+  longint unsigned accesses [4] = '{default: 0};
+  longint unsigned accesses_pin_checked [4] = '{default: 0};
+  longint unsigned edge_cycles [4] = '{default: 0};
+  longint unsigned idle_cycles [4] = '{default: 0};
 
   // Clear the model at the first reset, since nothing in the banks is known before it
   function automatic void start();
@@ -172,14 +184,62 @@ module pbuf_sw_monitor (
     end
   endfunction
 
+  // Check the rising edges of each macro clock since the last falling edge of clk, which sample the pins that
+  // the monitor set due then
+  function automatic void check_edges();
+    for (int b = 0; b < 4; b++) begin
+      int bank;
+      longint unsigned rises;
+      bank = FIRST_BANK + b;
+      rises = sram_rises[bank] - rises_seen[bank];
+      rises_seen[bank] = sram_rises[bank];
+      if (due_ce[b])
+        accesses[b]++;
+      if (rises == 0) begin
+        idle_cycles[b]++;
+        if (due_ce[b])
+          monitor_fail($sformatf("no SRAM clock edge on bank %0d in cycle %0d for the access of port %0d granted in cycle %0d",
+                                 bank, cycle, due_port[b], cycle - 2));
+        continue;
+      end
+      edge_cycles[b]++;
+      pin_checks++;
+      if (due_ce[b])
+        accesses_pin_checked[b]++;
+      if (rises > 1) begin
+        monitor_fail($sformatf("%0d SRAM clock edges on bank %0d in cycle %0d", rises, bank, cycle));
+      end else if (gated_only && !due_ce[b]) begin
+        monitor_fail($sformatf("bank %0d SRAM clocked in cycle %0d with no access due", bank, cycle));
+      end else if (sram_ce[bank] !== due_ce[b]) begin
+        monitor_fail($sformatf("bank %0d SRAM ce_in %b, expected %b from the grants", bank, sram_ce[bank], due_ce[b]));
+      end else if (due_ce[b] && sram_we[bank] !== due_we[b]) begin
+        monitor_fail($sformatf("bank %0d SRAM we_in %b, expected %b from the granted port", bank, sram_we[bank],
+                               due_we[b]));
+      end else if (due_ce[b] && sram_addr[bank] !== due_addr[b]) begin
+        monitor_fail($sformatf("bank %0d SRAM addr_in %h, expected %h from the granted port", bank, sram_addr[bank],
+                               due_addr[b]));
+      end else if (due_ce[b] && due_we[b] && sram_wdata[bank] !== due_wdata[b]) begin
+        monitor_fail($sformatf("bank %0d SRAM wd_in %h, expected %h from the granted port", bank, sram_wdata[bank],
+                               due_wdata[b]));
+      end
+    end
+  endfunction
+
+  initial
+    gated_only = $test$plusargs("sram_clock=gated");
+
   // Sample between edges, where every input and output has settled
   always @(negedge clk) begin
     if (started) begin
+      if (pins_known)
+        check_edges();
       for (int b = 0; b < 4; b++) begin
         due_ce[b] = stage_x[b].valid;
+        due_port[b] = stage_x[b].port;
         due_we[b] = bank_we[b];
         due_addr[b] = bank_addr[b];
         due_wdata[b] = bank_wdata[b];
+        rises_seen[b + FIRST_BANK] = pins_known ? rises_seen[b + FIRST_BANK] : sram_rises[b + FIRST_BANK];
       end
       pins_known = 1'b1;
       check_returns();
@@ -190,31 +250,29 @@ module pbuf_sw_monitor (
     end
   end
 
-  // Compare the SRAM pins, which the SRAM model published at the same falling edge
+  // Count the falling edges of each macro clock in the cycle, so that a second pulse after the first one's falling
+  // edge fails as well
   always @(posedge clk) begin
-    if (pins_known) begin
-      for (int b = 0; b < 4; b++) begin
-        int bank;
-        bank = FIRST_BANK + b;
-        pin_checks++;
-        if (sram_edges[bank] == edges_seen[bank]) begin
-          monitor_fail($sformatf("no SRAM model reported bank %0d pins at the last falling edge", bank));
-        end else if (sram_ce[bank] !== due_ce[b]) begin
-          monitor_fail($sformatf("bank %0d SRAM ce_in %b, expected %b from the grants", bank, sram_ce[bank],
-                                 due_ce[b]));
-        end else if (due_ce[b] && sram_we[bank] !== due_we[b]) begin
-          monitor_fail($sformatf("bank %0d SRAM we_in %b, expected %b from the granted port", bank, sram_we[bank],
-                                 due_we[b]));
-        end else if (due_ce[b] && sram_addr[bank] !== due_addr[b]) begin
-          monitor_fail($sformatf("bank %0d SRAM addr_in %h, expected %h from the granted port", bank,
-                                 sram_addr[bank], due_addr[b]));
-        end else if (due_ce[b] && due_we[b] && sram_wdata[bank] !== due_wdata[b]) begin
-          monitor_fail($sformatf("bank %0d SRAM wd_in %h, expected %h from the granted port", bank,
-                                 sram_wdata[bank], due_wdata[b]));
-        end
-        edges_seen[bank] = sram_edges[bank];
-      end
+    cycle++;
+    for (int b = 0; b < 4; b++) begin
+      int bank;
+      longint unsigned falls;
+      bank = FIRST_BANK + b;
+      falls = sram_falls[bank] - falls_seen[bank];
+      falls_seen[bank] = sram_falls[bank];
+      if (pins_known && falls > 1)
+        monitor_fail($sformatf("%0d SRAM clock edges on bank %0d in cycle %0d", falls, bank, cycle - 1));
     end
   end
+
+  // Check the last rising edge before the run ends, and print the clocking of each bank
+  function automatic void finish();
+    if (pins_known)
+      check_edges();
+    pins_known = 1'b0;
+    for (int b = 0; b < 4; b++)
+      $display("bank %0d SRAM: %0d accesses (%0d with pins checked), clock edge in %0d cycles and none in %0d",
+               FIRST_BANK + b, accesses[b], accesses_pin_checked[b], edge_cycles[b], idle_cycles[b]);
+  endfunction
 
 endmodule

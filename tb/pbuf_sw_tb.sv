@@ -130,6 +130,7 @@ module pbuf_sw_tb;
     int unsigned total;
     grant_percent = 0;
     next_cycle(8);
+    u_monitor.finish();
     $display("cycles %0d, grants %0d, SRAM pin checks %0d", cycle, grants, pin_checks);
     $display("return ports: %0d reads (%0d against written lines) and %0d writes checked", read_returns,
              read_data_checks, write_returns);

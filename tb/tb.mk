@@ -42,13 +42,11 @@ $(BENCH_DIR)/obj/pbuf_tb: $(BENCH_FILES) $(BENCH_MODELS) $(BENCH_RTL) design.jso
 bench-runs: $(BENCH_DIR)/obj/pbuf_tb
 	$(call run_bench,$(BENCH_DIR)/obj/pbuf_tb,$(BENCH_RUNS),)
 
-# Partition bench, whose runs stand in the partition's sign-off configuration
-SW_BENCH_CONFIG ?= signoff/pbuf_sw_1g2.toml
+# Partition bench, whose runs stand in the partition's design description
 SW_BENCH_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/pbuf_sw.json"))["files"]))')
 SW_BENCH_FILES := tb/pbuf_tb_pkg.sv tb/pbuf_sw_monitor.sv tb/pbuf_sw_tb.sv
-SW_BENCH_RUNS = $(shell python3 -c 'import sys, tomllib; config = tomllib.load(open(sys.argv[1], "rb")); \
-  print("\n".join(a.replace(" ", ":") for b in config.get("extra_bench", []) if b["top"] == "pbuf_sw_tb" \
-  for a in b["plusargs"]))' $(SW_BENCH_CONFIG))
+SW_BENCH_RUNS = $(shell python3 -c 'import json; \
+  print("\n".join(a.replace(" ", ":") for a in json.load(open("designs/pbuf_sw.json"))["bench"]["plusargs"]))')
 
 $(BENCH_DIR)/sw_obj/pbuf_sw_tb: $(SW_BENCH_FILES) $(BENCH_MODELS) $(SW_BENCH_RTL) designs/pbuf_sw.json
 	@mkdir -p $(BENCH_DIR)
@@ -57,7 +55,7 @@ $(BENCH_DIR)/sw_obj/pbuf_sw_tb: $(SW_BENCH_FILES) $(BENCH_MODELS) $(SW_BENCH_RTL
 
 .PHONY: sw-bench-runs
 sw-bench-runs: $(BENCH_DIR)/sw_obj/pbuf_sw_tb
-	@[ -n "$(SW_BENCH_RUNS)" ] || { echo "sw-bench-runs: no runs of pbuf_sw_tb in $(SW_BENCH_CONFIG)"; exit 1; }
+	@[ -n "$(SW_BENCH_RUNS)" ] || { echo "sw-bench-runs: no runs of pbuf_sw_tb in designs/pbuf_sw.json"; exit 1; }
 	$(call run_bench,$(BENCH_DIR)/sw_obj/pbuf_sw_tb,$(SW_BENCH_RUNS),sw_)
 
 # File list for a simulator of four states, which the tool's own make include runs
