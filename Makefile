@@ -63,11 +63,12 @@ synth: $(SYNTH_DIR)/pbuf_sw.v $(SYNTH_DIR)/jessamine_pbuf.v
 -include flow/flow.mk
 -include flow/handoff.mk
 
-# Testbench runs outside sign-off, the tests of the clock gates' enables and the partition monitor against the
-# locked one
+# Testbench runs outside sign-off, the tests of the clock gates' enables, the HOLD cases' faults and the partition
+# monitor against the locked one
 -include tb/tb.mk
 -include tb/gate_tests.mk
 -include tb/copy_checks.mk
+-include tb/hold_cases.mk
 -include tb/sw_monitor.mk
 
 # Netlist checks of the project's own
@@ -153,7 +154,7 @@ signoff: handoff-views pictures
 # Continuous integration
 CI_FUNCTION := lock,design,bench,coverage,mutants
 CI_STEPS := $(addprefix ci-function-,$(LEVELS)) gate-tests gate-mutants \
-  copy-checks copy-checks-broken \
+  copy-checks copy-checks-broken hold-cases-broken \
   synth views-pbuf_sw place-jessamine_pbuf check-placed-jessamine_pbuf equiv-jessamine_pbuf $(addprefix early-,$(LEVELS)) \
   layout-ci
 

@@ -405,8 +405,11 @@ values at one edge. The next APB access is served only after the CTRL write's ha
 ``pclk`` cycles later, so a counter write cannot meet one of the last increments at W+1. HOLD does not stop
 requests, walks or allocations, and it does not change when an event is counted once counting resumes. HOLD
 is cleared by ``rst_n`` alone. ``presetn``, the power sequencer and a power cycle of VDD_SW leave it as it
-is, and an access served in the first cycle after the core reset's release reads it clear. HOLD was added
-in release 1.4, and from release 1.5 it is an ordinary register of the register file with the same behaviour.
+is, and an access served in the first cycle after the core reset's release reads it clear. A CTRL write that
+sets HOLD and waits through a core reset (section A reset during a transfer between clocks) sets it after the
+release, so the counters, which the reset cleared, stay at zero until HOLD is cleared or they are written.
+HOLD was added in release 1.4, and from release 1.5 it is an ordinary register of the register file with the
+same behaviour.
 
 APB slave
 ---------
@@ -650,6 +653,12 @@ the handshake ends, and the ``clk`` side applies a write in one cycle.
     register file is still in reset.
   - Otherwise the request waits through the reset and is served once after it, against the registers'
     reset values.
+
+  Which case applies depends on when ``rst_n`` falls, counted from the ``pclk`` edge at which ``psel`` and
+  ``penable`` are first sampled high. If it falls before the last rising edge of ``clk`` ahead of that
+  ``pclk`` edge, the access waits. If it falls after the second rising edge of ``clk`` that follows it, the
+  access has been served. Between the two either case can apply, because the request and the reset each
+  pass a synchronizer.
 
   Counted from the ``pclk`` edge at which ``psel`` and ``penable`` are first sampled high, ``pready`` rises
   at or before the fourth ``pclk`` edge. After a core reset it rises at or before the fourth ``pclk`` edge

@@ -1363,6 +1363,8 @@ module pbuf_tb;
     task automatic run_power();
       request_t answer;
       int unsigned drops_before;
+      int upper_page;
+      int lower_page;
       power_on();
       wait_usable();
 
@@ -1520,6 +1522,261 @@ module pbuf_tb;
       // Exact end of the domain reset, with a slow and a fast controller
       check_power_up(40);
       check_power_up(3);
+
+      // HOLD over a power cycle, then HOLD set by the write that starts a power-down
+      map_both_halves(upper_page, lower_page);
+      hold_power_cycle(upper_page, lower_page);
+      hold_power_down_write(upper_page, lower_page);
+    endtask
+
+    // Map fresh pages until one lies in each half, telling the halves apart by FREE
+    task automatic map_both_halves(output int upper_page, output int lower_page);
+      request_t answer;
+      logic [31:0] value;
+      logic [31:0] free_before;
+      upper_page = -1;
+      lower_page = -1;
+      for (int page = 64 * 10 + 56; page < 64 * 11 && (upper_page < 0 || lower_page < 0); page++) begin
+        apb_read(REG_FREE, free_before);
+        single(page % 4, OP_WRITE, page, 4'd0, answer);
+        wait_cycles(20);
+        apb_read(REG_FREE, value);
+        if (answer.status != 2'd0)
+          fail($sformatf("first write of page %0d answered %0d", page, answer.status));
+        else if (value[14:8] < free_before[14:8] && upper_page < 0)
+          upper_page = page;
+        else if (value[6:0] < free_before[6:0] && lower_page < 0)
+          lower_page = page;
+      end
+      if (upper_page < 0 || lower_page < 0) begin
+        fail("eight first writes did not map a page in each half");
+        finish_run();
+      end
+      $display("cycle %0d: page %0d is upper and page %0d lower", now(), upper_page, lower_page);
+    endtask
+
+    // Read an upper page, a lower page and unmapped pages in turn, and note the tokens of the mapped ones
+    task automatic held_reads(int port, int upper_page, int lower_page, ref bit running,
+                              ref logic [127:0] upper_tokens [$], ref logic [127:0] lower_tokens [$]);
+      int n = 0;
+      while (running) begin
+        if (stimulus[port].size() < 2) begin
+          logic [127:0] token = random_line();
+          case (n % 3)
+            0: begin
+              send(port, OP_READ, 4'(upper_page / 64), 6'(upper_page % 64), 4'(n), token);
+              upper_tokens.push_back(token);
+            end
+            1: begin
+              send(port, OP_READ, 4'(lower_page / 64), 6'(lower_page % 64), 4'(n), token);
+              lower_tokens.push_back(token);
+            end
+            default: send(port, OP_READ, 4'(12 + port), 6'(32 + n % 8), 4'(n), token);
+          endcase
+          n++;
+        end
+        @(negedge clk);
+      end
+    endtask
+
+    // Check that every port took requests and that the nine counters kept their values
+    task automatic expect_counters_kept(logic [31:0] start_values [9], int unsigned accepted_before [4], string when);
+      logic [31:0] after [9];
+      read_counters(after);
+      for (int k = 0; k < 4; k++)
+        if (u_ref.accepted[k] == accepted_before[k])
+          fail($sformatf("port %0d accepted no request %s, so its counters were not tested", k, when));
+      for (int i = 0; i < 9; i++)
+        if (after[i] !== start_values[i])
+          fail($sformatf("%s changed from %h to %h %s", counter_name(i), start_values[i], after[i], when));
+      compare_counters(after, when);
+    endtask
+
+    // Map lower pages with first writes until one is answered 2, and return the pages written
+    task automatic fill_lower(ref int filler [$]);
+      logic [31:0] value;
+      int nofree = 0;
+      int next = 0;
+      int pool [$];
+      for (int c = 12; c < 16; c++)
+        for (int v = 40; v < 64; v++)
+          pool.push_back(64 * c + v);
+      while (nofree == 0) begin
+        logic [127:0] tokens [$];
+        apb_read(REG_FREE, value);
+        if (next + int'(value[6:0]) + 1 > pool.size()) begin
+          fail($sformatf("%0d lower pages free, more than the %0d pages left for first writes", value[6:0],
+                         pool.size() - next));
+          return;
+        end
+        for (int i = 0; i <= int'(value[6:0]); i++) begin
+          tokens.push_back(random_line());
+          filler.push_back(pool[next]);
+          send(i % 4, OP_WRITE, 4'(pool[next] / 64), 6'(pool[next] % 64), 4'd0, tokens[i]);
+          next++;
+        end
+        foreach (tokens[i]) begin
+          request_t answer;
+          collect(tokens[i], answer);
+          if (answer.status == 2'd2)
+            nofree++;
+          else if (answer.status != 2'd0)
+            fail($sformatf("first write of page %0d answered %0d while the domain was off",
+                           {answer.context_id, answer.vpage}, answer.status));
+        end
+      end
+      $display("cycle %0d: %0d first writes filled the lower half, %0d answered 2", now(), filler.size(), nofree);
+    endtask
+
+    // Power-cycle VDD_SW with HOLD set, by software and by a rail failure, with reads on every port
+    task automatic hold_power_cycle(int upper_page, int lower_page);
+      logic [31:0] start_values [9];
+      logic [127:0] upper_tokens [$];
+      logic [127:0] lower_tokens [$];
+      int unsigned accepted_before [4];
+      int unsigned nofree_before;
+      int filler [$];
+      bit running;
+      $display("cycle %0d: power cycle of VDD_SW with HOLD set", now());
+      apb_write(REG_CTRL, 32'h5);
+      place_idle_hold();
+      expect_ctrl(32'h5, "after HOLD was set in ON");
+      read_counters(start_values);
+      foreach (accepted_before[k])
+        accepted_before[k] = u_ref.accepted[k];
+      nofree_before = u_ref.nofree_count;
+
+      // Every CTRL write of the power-down and power-up carries HOLD
+      running = 1'b1;
+      fork
+        held_reads(0, upper_page, lower_page, running, upper_tokens, lower_tokens);
+        held_reads(1, upper_page, lower_page, running, upper_tokens, lower_tokens);
+        held_reads(2, upper_page, lower_page, running, upper_tokens, lower_tokens);
+        held_reads(3, upper_page, lower_page, running, upper_tokens, lower_tokens);
+        begin
+          apb_write(REG_CTRL, 32'h7);
+          wait_state(STATE_ISOLATED);
+          expect_ctrl(32'h7, "in ISOLATED during a power cycle with HOLD set");
+          apb_write(REG_CTRL, 32'h6);
+          wait_state(STATE_OFF);
+          expect_ctrl(32'h6, "in OFF during a power cycle with HOLD set");
+          fill_lower(filler);
+          apb_write(REG_CTRL, 32'h5);
+          wait_state(STATE_ON);
+          wait_usable();
+          expect_ctrl(32'h5, "after the power-up with HOLD set");
+
+          // Drop the rail from the controller, and let the sequencer bring it back
+          u_power.fail_rail = 1'b1;
+          wait_pins(1'b1, 1'b0);
+          wait_pins(1'b1, 1'b1);
+          wait_state(STATE_ON);
+          wait_usable();
+          expect_ctrl(32'h5, "after a rail failure with HOLD set");
+          running = 1'b0;
+        end
+      join
+      wait_quiet();
+      if (u_ref.nofree_count == nofree_before)
+        fail("no status-2 answer during the power cycle, so NOFREE was not tested");
+      expect_counters_kept(start_values, accepted_before, "over a power cycle of VDD_SW with HOLD set");
+      $display("cycle %0d: nine counters held over the power cycle and the rail failure, %0d upper and %0d lower reads",
+               now(), upper_tokens.size(), lower_tokens.size());
+
+      // Clear HOLD and free the pages of the fill, which the counters now take
+      apb_write(REG_CTRL, 32'h1);
+      place_idle_hold();
+      expect_ctrl(32'h1, "after HOLD was cleared");
+      foreach (filler[i])
+        send(i % 4, OP_FREE, 4'(filler[i] / 64), 6'(filler[i] % 64), 4'd0, random_line());
+      wait_quiet();
+      check_counters();
+    endtask
+
+    // Write CTRL with 0x4 from ON, which sets HOLD and clears POWER and ISOLATE in one write
+    task automatic hold_power_down_write(int upper_page, int lower_page);
+      logic [31:0] start_values [9];
+      logic [31:0] value;
+      logic [127:0] upper_tokens [$];
+      logic [127:0] lower_tokens [$];
+      int unsigned accepted_before [4];
+      logic [2:0] seen [$];
+      int rank [8] = '{3, -1, -1, -1, 0, 1, 2, -1};
+      bit running;
+      request_t answer;
+      $display("cycle %0d: CTRL written with 00000004 from ON", now());
+      wait_state(STATE_ON);
+      expect_ctrl(32'h1, "before the write of 00000004");
+      read_counters(start_values);
+      foreach (accepted_before[k])
+        accepted_before[k] = u_ref.accepted[k];
+      apb_write(REG_CTRL, 32'h4);
+      place_idle_hold();
+
+      // Read both halves from every port after pready, and follow STATE until OFF
+      running = 1'b1;
+      fork
+        held_reads(0, upper_page, lower_page, running, upper_tokens, lower_tokens);
+        held_reads(1, upper_page, lower_page, running, upper_tokens, lower_tokens);
+        held_reads(2, upper_page, lower_page, running, upper_tokens, lower_tokens);
+        held_reads(3, upper_page, lower_page, running, upper_tokens, lower_tokens);
+        begin
+          longint start = now();
+          do begin
+            apb_read(REG_STATUS, value);
+            if (seen.size() == 0 || seen[$] != value[2:0])
+              seen.push_back(value[2:0]);
+            if (now() - start > 3000) begin
+              fail($sformatf("STATUS.STATE stayed at %0d after a write of 00000004 from ON", value[2:0]));
+              break;
+            end
+          end while (value[2:0] != STATE_OFF);
+          running = 1'b0;
+        end
+      join
+      wait_quiet();
+
+      // Check that the sequencer left ON through DRAIN, ISOLATED and DOWN, in that order
+      foreach (seen[i])
+        if (rank[seen[i]] < 0 || (i > 0 && rank[seen[i]] < rank[seen[i - 1]])) begin
+          fail($sformatf("STATUS.STATE went through %p after a write of 00000004 from ON, expected DRAIN, ISOLATED, DOWN and OFF in order",
+                         seen));
+          break;
+        end
+      $display("cycle %0d: STATE read %p after the write of 00000004", now(), seen);
+      expect_ctrl(32'h4, "after a write of 00000004 from ON");
+      apb_expect(REG_STATUS, {25'd0, 1'b0, 1'b0, 1'b0, 1'b0, STATE_OFF});
+
+      // Check that every read taken after pready found the upper page unusable and the lower page served
+      foreach (upper_tokens[i]) begin
+        collect(upper_tokens[i], answer);
+        if (answer.status != 2'd3)
+          fail($sformatf("port %0d: upper read accepted at %0d, after the pready of a write of 00000004, answered %0d, expected 3",
+                         answer.port, answer.accept, answer.status));
+      end
+      foreach (lower_tokens[i]) begin
+        collect(lower_tokens[i], answer);
+        if (answer.status != 2'd0)
+          fail($sformatf("port %0d: lower read accepted at %0d, after a write of 00000004, answered %0d, expected 0",
+                         answer.port, answer.accept, answer.status));
+      end
+      expect_counters_kept(start_values, accepted_before, "while HOLD was set by a write of 00000004 from ON");
+      $display("cycle %0d: %0d upper reads answered 3 and %0d lower reads served after the write of 00000004", now(),
+               upper_tokens.size(), lower_tokens.size());
+
+      // Power up and clear HOLD in one write, then read the upper page, which stays mapped with its data lost
+      apb_write(REG_CTRL, 32'h1);
+      place_idle_hold();
+      wait_state(STATE_ON);
+      wait_usable();
+      expect_ctrl(32'h1, "after the power-up that cleared HOLD");
+      for (int k = 0; k < 4; k++) begin
+        single(k, OP_READ, upper_page, 4'(k), answer);
+        if (answer.status != 2'd0)
+          fail($sformatf("port %0d: upper page %0d left mapped over the power-down answered %0d, expected 0", k,
+                         upper_page, answer.status));
+      end
+      check_counters();
     endtask
 
     // Write a whole word and check after a reset that it landed whole or not at all
@@ -1905,6 +2162,194 @@ module pbuf_tb;
                boundary_waited);
       $display("cycle %0d: offsets %0d to %0d clk edges from the access phase, pready at most %0d pclk edges after its bound point", now(),
                lowest_position, highest_position, latest_pready);
+    endtask
+
+    int hold_class_runs [3] = '{0, 0, 0};
+    int hold_set_after = 0;
+    int hold_clear_after = 0;
+    int hold_lowest = 1000;
+    int hold_highest = -1000;
+
+    // Read unmapped pages on one port, so that every read walks
+    task automatic walk_reads(int port, ref bit running);
+      int n = 0;
+      while (running) begin
+        if (stimulus[port].size() < 2) begin
+          send(port, OP_READ, 4'(12 + port), 6'(32 + n % 8), 4'(n), random_line());
+          n++;
+        end
+        @(negedge clk);
+      end
+    endtask
+
+    task automatic walk_everywhere(int cycles);
+      bit running = 1'b1;
+      fork
+        walk_reads(0, running);
+        walk_reads(1, running);
+        walk_reads(2, running);
+        walk_reads(3, running);
+        begin
+          wait_cycles(cycles);
+          running = 1'b0;
+        end
+      join
+    endtask
+
+    // Assert rst_n at one clk edge of a CTRL write that sets HOLD under traffic, and check CTRL, the access and
+    // one port's counters after it
+    task automatic hold_against_reset(int offset);
+      int port = offset % 4;
+      logic [31:0] answer;
+      logic [31:0] value;
+      logic [31:0] accepts;
+      logic [31:0] misses;
+      logic error;
+      bit completed;
+      bit running;
+      longint access_edge;
+      longint fall_edge;
+      realtime access_time;
+      realtime settled_time;
+      realtime latest;
+      realtime pclk_times [$];
+      int position;
+      int late_edges;
+      reset_class_t kind;
+      string where;
+
+      // Start with HOLD clear, at a new phase of pclk against clk
+      if (shadow_hold !== 1'b0) begin
+        apb_write(REG_CTRL, 32'h1);
+        place_idle_hold();
+      end
+      pclk_slip = clk_period * real'($urandom % 10) / 10.0;
+
+      // Walk on every port, write HOLD, and assert rst_n at the offset
+      // The queues are emptied at the reset, so that no request is taken before CTRL has been read and the model
+      // knows whether HOLD is set.
+      running = 1'b1;
+      fork
+        walk_reads(0, running);
+        walk_reads(1, running);
+        walk_reads(2, running);
+        walk_reads(3, running);
+        begin
+          wait_cycles(8 + $urandom % 16);
+          fork
+            apb_transfer(1'b1, REG_CTRL, 32'h5, 4'hf, answer, error, completed);
+            begin
+              @(posedge psel);
+              repeat (offset + 1)
+                @(negedge clk);
+              running = 1'b0;
+              for (int k = 0; k < 4; k++) begin
+                sent_total -= stimulus[k].size();
+                stimulus[k].delete();
+              end
+              rst_n = 1'b0;
+              fall_edge = clk_edges;
+              repeat (8)
+                @(negedge clk);
+              rst_n = 1'b1;
+              repeat (6)
+                @(posedge clk);
+              settled_time = $realtime;
+            end
+            begin
+              @(posedge psel);
+              repeat (2)
+                @(posedge pclk);
+              access_edge = clk_edges;
+              access_time = $realtime;
+              pclk_times.push_back($realtime);
+              forever begin
+                @(negedge pclk);
+                if (pready === 1'b1)
+                  break;
+                @(posedge pclk);
+                pclk_times.push_back($realtime);
+              end
+            end
+          join
+        end
+      join
+
+      // Classify by the clk edges from the access phase to the fall of rst_n. A fall between the last clk edge
+      // ahead of the access phase's pclk edge and the second edge after it may meet either outcome.
+      position = int'(fall_edge - access_edge);
+      kind = position < 0 ? NOT_SERVED_BEFORE : position <= 1 ? BOUNDARY : SERVED_BEFORE;
+      hold_class_runs[kind]++;
+      hold_lowest = position < hold_lowest ? position : hold_lowest;
+      hold_highest = position > hold_highest ? position : hold_highest;
+      where = $sformatf("rst_n %0d clk edges after the access phase of a HOLD write, %s", position, class_name(kind));
+
+      // Check the access's end
+      if (!completed || error !== 1'b0)
+        fail($sformatf("%s: the write ended with pslverr %b", where, error));
+      latest = settled_time > access_time ? settled_time : access_time;
+      late_edges = 0;
+      foreach (pclk_times[i])
+        if (pclk_times[i] > latest)
+          late_edges++;
+      if (late_edges > 4)
+        fail($sformatf("%s: pready rose at pclk edge %0d after the access or the release, expected at most 4", where,
+                       late_edges));
+
+      // A write served before the reset is undone by it, and one that waited sets HOLD after it
+      wait_ready();
+      apb_read(REG_CTRL, value);
+      if (kind == SERVED_BEFORE && value !== 32'h1)
+        fail($sformatf("%s: CTRL reads %h, expected 00000001", where, value));
+      if (kind == NOT_SERVED_BEFORE && value !== 32'h5)
+        fail($sformatf("%s: CTRL reads %h, expected 00000005", where, value));
+      if (kind == BOUNDARY && value !== 32'h1 && value !== 32'h5)
+        fail($sformatf("%s: CTRL reads %h, expected 00000001 or 00000005", where, value));
+      shadow_power = value[0];
+      shadow_isolate = value[1];
+      shadow_hold = value[2];
+      if (value[2] === 1'b1) begin
+        place_idle_hold();
+        hold_set_after++;
+      end else begin
+        hold_clear_after++;
+      end
+
+      // The reset cleared the counters, and they count the walks that follow only while HOLD is clear
+      walk_everywhere(24);
+      wait_quiet();
+      apb_read(REG_ACCEPT + 12'(4 * port), accepts);
+      apb_read(REG_MISS + 12'(4 * port), misses);
+      if (accepts !== expected_count(port))
+        fail($sformatf("%s: ACCEPT%0d reads %h with HOLD %b, expected %h", where, port, accepts, value[2],
+                       expected_count(port)));
+      if (value[2] === 1'b1 && misses !== 32'h0)
+        fail($sformatf("%s: MISS%0d reads %h with HOLD set since the reset, expected 00000000", where, port, misses));
+      if (value[2] === 1'b0 && (misses == 32'h0 || misses > accepts))
+        fail($sformatf("%s: MISS%0d reads %h after %0d reads of unmapped pages with HOLD clear", where, port, misses,
+                       accepts));
+    endtask
+
+    // Sweep rst_n over every clk cycle of a CTRL write that sets HOLD
+    task automatic run_hold_reset();
+      longint start;
+      int span;
+      $display("cycle %0d: rst_n in each clk cycle of a CTRL write that sets HOLD", now());
+      start = clk_edges;
+      apb_write(REG_CTRL, 32'h1);
+      span = int'(clk_edges - start);
+      for (int offset = 0; offset <= span; offset++) begin
+        hold_against_reset(offset);
+        if (offset % 20 == 19 || offset == span)
+          $display("cycle %0d: rst_n swept to %0d clk cycles after psel of the HOLD write rose", now(), offset + 1);
+      end
+      $display("cycle %0d: rst_n fell %0d to %0d clk edges from the access phase of the HOLD write", now(), hold_lowest,
+               hold_highest);
+      $display("cycle %0d: HOLD writes served before the reset %0d, not served before %0d, boundary %0d, and HOLD set after the reset %0d times, clear %0d times",
+               now(), hold_class_runs[SERVED_BEFORE], hold_class_runs[NOT_SERVED_BEFORE], hold_class_runs[BOUNDARY],
+               hold_set_after, hold_clear_after);
+      if (hold_class_runs[SERVED_BEFORE] == 0 || hold_class_runs[NOT_SERVED_BEFORE] == 0)
+        fail("the sweep of rst_n did not reach both sides of the HOLD write's service");
     endtask
 
     // Read one page on a port and follow that port's cache, oldest fill first
@@ -3276,8 +3721,13 @@ module pbuf_tb;
       "resets": begin
         steps.run_resets();
         steps.run_apb_core_reset();
+        steps.run_hold_reset();
       end
       "apb_core_reset": steps.run_apb_core_reset();
+      "hold_reset": begin
+        steps.power_on();
+        steps.run_hold_reset();
+      end
       "apb": steps.run_apb();
       "free_race": steps.run_free_race();
       "races": steps.run_races();
