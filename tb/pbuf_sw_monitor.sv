@@ -191,8 +191,8 @@ module pbuf_sw_monitor (
       int bank;
       longint unsigned rises;
       bank = FIRST_BANK + b;
-      rises = sram_rises[bank] - rises_seen[bank];
-      rises_seen[bank] = sram_rises[bank];
+      rises = sram_rises[bank] - rises_seen[b];
+      rises_seen[b] = sram_rises[bank];
       if (due_ce[b])
         accesses[b]++;
       if (rises == 0) begin
@@ -239,7 +239,8 @@ module pbuf_sw_monitor (
         due_we[b] = bank_we[b];
         due_addr[b] = bank_addr[b];
         due_wdata[b] = bank_wdata[b];
-        rises_seen[b + FIRST_BANK] = pins_known ? rises_seen[b + FIRST_BANK] : sram_rises[b + FIRST_BANK];
+        if (!pins_known)
+          rises_seen[b] = sram_rises[FIRST_BANK + b];
       end
       pins_known = 1'b1;
       check_returns();
@@ -258,8 +259,8 @@ module pbuf_sw_monitor (
       int bank;
       longint unsigned falls;
       bank = FIRST_BANK + b;
-      falls = sram_falls[bank] - falls_seen[bank];
-      falls_seen[bank] = sram_falls[bank];
+      falls = sram_falls[bank] - falls_seen[b];
+      falls_seen[b] = sram_falls[bank];
       if (pins_known && falls > 1)
         monitor_fail($sformatf("%0d SRAM clock edges on bank %0d in cycle %0d", falls, bank, cycle - 1));
     end
