@@ -89,6 +89,9 @@ synth: $(SYNTH_DIR)/pbuf_sw.v $(SYNTH_DIR)/jessamine_pbuf.v
 -include tools/rtl_equiv.mk
 -include checks/enable_duty.mk
 
+# Estimate of gating the partition's SRAM clocks, from a release run's build folder
+-include checks/gating_estimate.mk
+
 LEVELS := pbuf_sw jessamine_pbuf
 
 # Sign-off configurations of the 1.2 GHz grade
