@@ -505,8 +505,10 @@ skew over all flip-flops, gated or not.
      - 6
 
 The translation caches' valid bits, the single-bit marks of the walk and the allocator, and registers that
-load in every cycle stay on the free clock. The SRAMs of ``u_sw`` stay on the free clock as well, because
-the partition's own bench checks their pins at every falling edge of the macro's clock.
+load in every cycle stay on the free clock. The SRAMs of ``u_sw`` stay on the free clock as well. Up to
+release 1.5 the partition's own bench checked their pins at every falling edge of the macro's clock, so it
+failed a clock that stops. Its monitor now accepts a macro clock that stops in a cycle without access, so a
+later release can gate these four by their ``ce_in`` as well.
 
 The SRAM clock pins are taken off the tree while it is built and hung back on, each through a buffer of
 its own (or its clock gate, sized up to an ICGx4 in SLVT), from the net three levels above the leaf
@@ -636,7 +638,11 @@ Grant bit ``bank_grant_q[4 * (b - 4) + k]`` high in one cycle makes bank ``b`` t
 fields at the next edge, and the SRAM is enabled only in the cycle after a grant. Three edges after the
 grant, ``p<k>_return_data`` shows the bank's output register. That register is loaded only in the cycle
 after a read, so for a write grant it still holds the bank's last read line. A port that no bank owns in
-that cycle returns zero. The bench of ``pbuf_sw`` alone checks all of this in every cycle.
+that cycle returns zero. In a cycle without an access the SRAM's ``ce_in`` is low, and its other input pins
+keep the last access's values. The macro's clock may stop in such a cycle, as the gated clocks of banks 0 to 3 do, and the
+output register holds its line whether the clock runs or not. The bench of ``pbuf_sw`` alone checks all of
+this in every cycle: the pins at every rising edge of the macro's clock, an edge for every access, at most
+one edge in a cycle, and the return data.
 
 Port budgets
 ~~~~~~~~~~~~
