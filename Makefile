@@ -99,9 +99,7 @@ CONFIG_pbuf_sw := pbuf_sw_1g2
 CONFIG_jessamine_pbuf := jessamine_pbuf_1g2
 
 # Sign-off bench on the sources
-# The bench differs from the locked one until the lock is renewed, and sign-off takes no open row on the lock, so
-# these runs and CI's leave the lock check out. Run signoff lock to see the files that differ.
-SIGNOFF_FUNCTION_CHECKS := design,bench
+SIGNOFF_FUNCTION_CHECKS := lock,design,bench
 
 .PHONY: bench $(addprefix bench-,$(LEVELS))
 bench: $(addprefix bench-,$(LEVELS))
@@ -159,12 +157,10 @@ signoff: handoff-views pictures
 	$(MAKE) --no-print-directory -j4 handoff-check
 
 # Continuous integration
-# The early sign-off always runs the lock check and takes no --only, so it fails while the bench differs from the
-# locked one. CI leaves both early runs out until the lock is renewed; make early still runs them.
 CI_FUNCTION := $(SIGNOFF_FUNCTION_CHECKS),coverage,mutants
 CI_STEPS := $(addprefix ci-function-,$(LEVELS)) gate-tests gate-mutants \
   copy-checks copy-checks-broken hold-cases-broken \
-  synth views-pbuf_sw place-jessamine_pbuf check-placed-jessamine_pbuf equiv-jessamine_pbuf \
+  synth views-pbuf_sw place-jessamine_pbuf check-placed-jessamine_pbuf equiv-jessamine_pbuf $(addprefix early-,$(LEVELS)) \
   layout-ci
 
 .PHONY: ci $(addprefix ci-function-,$(LEVELS))

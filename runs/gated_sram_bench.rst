@@ -56,7 +56,7 @@ monitors. ``make sw-monitor-counts-broken`` shows the comparison failing on logs
 edge count changed.
 
 Run ``sw_monitor_check`` is that target on release 1.5's RTL (this tree's ``rtl/``) and on its final
-partition netlist from the release run (``/var/cache/pbuf-rel15/layout/pbuf_sw/final.v``), from an empty
+partition netlist from run ``release_1_5`` (``layout/pbuf_sw/final.v`` in that run's build folder), from an empty
 folder. It took under two minutes, nearly all of it in the Verilator builds. Both monitors pass every run with equal
 counts, and every bank of the new monitor reports an edge in every cycle.
 
