@@ -20,7 +20,9 @@ Its change description was read in the same way, by one reader who had only the 
 and that description, before the patch was written, and those rows are marked R8. Release 1.5 lays out release
 1.4's function again on a die re-sized to 53%, with HOLD in the RTL and the spare cells placed last. Its
 change description was read in the same way by one reader, before the floorplan changed, and those rows are
-marked R9. The last column names the test or run that covers the row; the ECO targets of rows R5 and R8
+marked R9. Release 1.6 gates the SRAM clocks of banks 4 to 7 in ``pbuf_sw`` by ``ce_in``. Its plan was read in the
+same way by one reader, who worked the cases through release 1.5's partition netlist with the gates put in
+the buffers' places, before the RTL changed, and those rows are marked R10. The last column names the test or run that covers the row; the ECO targets of rows R5 and R8
 (``make eco1-*``, ``make eco2-*``) are those of releases 1.1 and 1.4 and run at their own commits. Rows R1 to R6 pass on release 1.2 (run ``release_1_2_record``
 and the project's checks on its final netlists). Every row up to R5 passes on the released designs of releases
 1.0 and 1.1 (release run ``release_1``, run ``eco1_record``, and the project's checks on the same final
@@ -591,3 +593,29 @@ netlists, recorded in ``runs/``).
        commit for a chip that keeps the old one.
      - ``make pin-moves PINS_EARLIER=FILE`` against release 1.4's pin list (every pin keeps its edge, layer
        and order; a copy with two pins swapped fails). ``make handoff-check`` reads the new views back.
+   * - R10.1
+     - Each gate's clock pin loads the partition's clock port net with 2.20 fF at SS, against 0.54 fF for
+       the BUFx4 that it replaces, so the net grows from 26.6 to about 33 fF. With the port's driver that
+       sign-off assumes, the macro clocks come 7.0 to 11.5 ps later at SS, not sooner as the plan said, and
+       hold at the SRAM inputs at FF falls to +9.6 to +13.7 ps, under the flow's 15 ps aim there, so hold
+       buffers are added in front of the SRAMs.
+     - medium
+     - The gates stay on the clock port's net at the macros' clock pins. A trial with the gates beside the
+       clock port cut the net to 14 fF but clocked the macros later and put 136 hold buffers in front of
+       the SRAM inputs, and a trial with one BUFx4 ahead of the four gates missed setup in the flow. The
+       slower port also costs setup at the partition's inputs, so the post-route hold repair now keeps
+       the setup margin and the repair aims at 25 ps. The hold buffers in front of the SRAM inputs are
+       counted against release 1.5's 22.
+     - The release record: sign-off hold at the SRAM inputs at FF by bank, ``make power-breakdown`` (hold
+       buffers by load), ``make check-clock-tree`` (each macro's clock against the flip-flops) and the
+       partition's setup by group.
+   * - R10.2
+     - Sign-off counts ``u_sw`` at the power of the partition's own run, whose upper banks are enabled in 20
+       to 33% of cycles, while the top's streaming workload enables each in 33.8%. On that workload the
+       gates save 8.56 mW rather than 9.55 mW, so the top draws about 1 mW more than sign-off states, and
+       the drop at streaming power is about 1 mW of current low in ``u_sw``.
+     - low
+     - The README gives the top's power as sign-off counts it and the gating estimate's figure for the
+       streaming workload beside it. The drop keeps more than 1% to its summed limit, so the missing current
+       does not change the result.
+     - ``make gating-estimate`` prints both savings. Sign-off power and ir, ``make check-ir-sum``.
