@@ -31,9 +31,9 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+seed=1",
-      "+seed=2",
-      "+seed=3"
+      "+seed=1 +sram_clock=gated",
+      "+seed=2 +sram_clock=gated",
+      "+seed=3 +sram_clock=gated"
     ]
   },
   "spec": "doc/spec.rst",

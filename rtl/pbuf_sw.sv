@@ -39,7 +39,9 @@ module pbuf_sw (
   assign scan_out = '0;
 
   // bank 4
-  pbuf_bank u_bank4 (
+  pbuf_bank #(
+    .GATE_SRAM_CLOCK (1'b1)
+  ) u_bank4 (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
@@ -60,7 +62,9 @@ module pbuf_sw (
   );
 
   // bank 5
-  pbuf_bank u_bank5 (
+  pbuf_bank #(
+    .GATE_SRAM_CLOCK (1'b1)
+  ) u_bank5 (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
@@ -81,7 +85,9 @@ module pbuf_sw (
   );
 
   // bank 6
-  pbuf_bank u_bank6 (
+  pbuf_bank #(
+    .GATE_SRAM_CLOCK (1'b1)
+  ) u_bank6 (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),
@@ -102,7 +108,9 @@ module pbuf_sw (
   );
 
   // bank 7
-  pbuf_bank u_bank7 (
+  pbuf_bank #(
+    .GATE_SRAM_CLOCK (1'b1)
+  ) u_bank7 (
     .clk            (clk),
     .rst_n          (rst_n),
     .scan_en        (scan_en),

@@ -17,8 +17,11 @@ GATE_TCACHE_FILES := $(GATE_BENCH) tb/pbuf_tcache_tb.sv
 # it is given one (+port=3).
 GATE_TCACHE_RUN :=
 GATE_TABLE_RUN := +test=latency
+GATE_SRAM_RUN := +seed=1 +sram_clock=gated
 GATE_TCACHE_CAUGHT := expected a hit
 GATE_TABLE_CAUGHT := u_table_a.u_macro.*ce_in held high
+GATE_SRAM_STUCK_CAUGHT = bank $(1) SRAM clocked in cycle [0-9]* with no access due
+GATE_SRAM_DROP_CAUGHT = no SRAM clock edge on bank $(1) in cycle
 
 # Build a bench: 1 top, 2 object folder, 3 RTL files, 4 bench files
 define gate_build
@@ -60,10 +63,15 @@ $(GATE_DIR)/clean/pbuf_tb: $(GATE_MODELS) $(BENCH_RTL) $(BENCH_FILES) design.jso
 	$(call gate_build,pbuf_tb,$(GATE_DIR)/clean/bench_obj,$(BENCH_RTL),$(BENCH_FILES))
 	cp $(GATE_DIR)/clean/bench_obj/pbuf_tb $@
 
+$(GATE_DIR)/clean/pbuf_sw_tb: $(GATE_MODELS) $(SW_BENCH_RTL) $(SW_BENCH_FILES) designs/pbuf_sw.json
+	$(call gate_build,pbuf_sw_tb,$(GATE_DIR)/clean/sw_obj,$(SW_BENCH_RTL),$(SW_BENCH_FILES))
+	cp $(GATE_DIR)/clean/sw_obj/pbuf_sw_tb $@
+
 .PHONY: gate-tests
-gate-tests: $(GATE_DIR)/clean/pbuf_tcache_tb $(GATE_DIR)/clean/pbuf_tb
+gate-tests: $(GATE_DIR)/clean/pbuf_tcache_tb $(GATE_DIR)/clean/pbuf_tb $(GATE_DIR)/clean/pbuf_sw_tb
 	$(call gate_run,$(GATE_DIR)/clean/pbuf_tcache_tb,$(GATE_TCACHE_RUN),$(GATE_DIR)/clean/tcache.log,PASS)
 	$(call gate_run,$(GATE_DIR)/clean/pbuf_tb,$(GATE_TABLE_RUN),$(GATE_DIR)/clean/table.log,PASS)
+	$(call gate_run,$(GATE_DIR)/clean/pbuf_sw_tb,$(GATE_SRAM_RUN),$(GATE_DIR)/clean/sram.log,PASS)
 
 # Mutant of the translation cache: on port 3, bit 0 of the replacement pointer stuck at 1 in the enable of the
 # clock gate of entry 5, so that a fill of entry 4 also writes entry 5
@@ -105,8 +113,64 @@ $(GATE_DIR)/table_stuck/pbuf_tb: $(GATE_DIR)/table_stuck/rtl/.patched $(GATE_MOD
 	$(call gate_build,pbuf_tb,$(GATE_DIR)/table_stuck/obj,$(GATE_TABLE_RTL),$(BENCH_FILES))
 	cp $(GATE_DIR)/table_stuck/obj/pbuf_tb $@
 
+# Mutants of the partition's SRAM clock gates, in one build
+# Each wrapper learns its bank through a new parameter. +stuck_bank=B holds the enable of bank B's gate high,
+# and +drop_bank=B drops it for address 0x07 of bank B, which every run of the partition bench accesses.
+GATE_SRAM_RTL = $(patsubst rtl/%,$(GATE_DIR)/sram_gate/rtl/%,$(SW_BENCH_RTL))
+
+define GATE_SRAM_SELECT
+  logic macro_clk;
+  logic gate_enable;
+  int stuck_bank = -1;
+  int drop_bank = -1;
+
+  // Select the mutant bank
+  initial begin
+    void'($$value$$plusargs("stuck_bank=%d", stuck_bank));
+    void'($$value$$plusargs("drop_bank=%d", drop_bank));
+  end
+
+  assign gate_enable = BANK == stuck_bank || (ce && !(BANK == drop_bank && addr == 8'h07));
+endef
+export GATE_SRAM_SELECT
+
+$(GATE_DIR)/sram_gate/rtl/.patched: $(SW_BENCH_RTL) scripts/replace_text.py
+	rm -rf $(@D)
+	mkdir -p $(@D)
+	cp $(SW_BENCH_RTL) $(@D)/
+	python3 scripts/replace_text.py $(@D)/pbuf_sram_256x128.sv $(@D)/pbuf_sram_256x128.sv \
+	  --replace "  parameter bit GATE_CLOCK = 1'b0" "$$(printf "  parameter bit GATE_CLOCK = 1'b0,\n  parameter int BANK = -1")"
+	python3 scripts/replace_text.py $(@D)/pbuf_sram_256x128.sv $(@D)/pbuf_sram_256x128.sv \
+	  --replace "  logic macro_clk;" "$$GATE_SRAM_SELECT"
+	python3 scripts/replace_text.py $(@D)/pbuf_sram_256x128.sv $(@D)/pbuf_sram_256x128.sv \
+	  --replace ".enable      (ce)," ".enable      (gate_enable),"
+	python3 scripts/replace_text.py $(@D)/pbuf_bank.sv $(@D)/pbuf_bank.sv \
+	  --replace "  parameter bit GATE_SRAM_CLOCK = 1'b0" "$$(printf "  parameter bit GATE_SRAM_CLOCK = 1'b0,\n  parameter int BANK = -1")"
+	python3 scripts/replace_text.py $(@D)/pbuf_bank.sv $(@D)/pbuf_bank.sv \
+	  --replace ".GATE_CLOCK (GATE_SRAM_CLOCK)" "$$(printf ".GATE_CLOCK (GATE_SRAM_CLOCK),\n    .BANK       (BANK)")"
+	for bank in 4 5 6 7; do \
+	  python3 scripts/replace_text.py $(@D)/pbuf_sw.sv $(@D)/pbuf_sw.sv \
+	    --replace "$$(printf "    .GATE_SRAM_CLOCK (1'b1)\n  ) u_bank$$bank (")" \
+	    "$$(printf "    .GATE_SRAM_CLOCK (1'b1),\n    .BANK            ($$bank)\n  ) u_bank$$bank (")" || exit 1; \
+	done
+	@diff -u rtl/pbuf_sram_256x128.sv $(@D)/pbuf_sram_256x128.sv | grep '^[-+] ' || true
+	touch $@
+
+$(GATE_DIR)/sram_gate/pbuf_sw_tb: $(GATE_DIR)/sram_gate/rtl/.patched $(GATE_MODELS) $(SW_BENCH_FILES)
+	$(call gate_build,pbuf_sw_tb,$(GATE_DIR)/sram_gate/obj,$(GATE_SRAM_RTL),$(SW_BENCH_FILES))
+	cp $(GATE_DIR)/sram_gate/obj/pbuf_sw_tb $@
+
 # Each test must fail on its own mutant
+# The partition bench first runs the SRAM gate build with no bank selected, which must pass.
+GATE_SRAM_DROP_BANK := 5
+
 .PHONY: gate-mutants
-gate-mutants: $(GATE_DIR)/tcache_stuck/pbuf_tcache_tb $(GATE_DIR)/table_stuck/pbuf_tb
+gate-mutants: $(GATE_DIR)/tcache_stuck/pbuf_tcache_tb $(GATE_DIR)/table_stuck/pbuf_tb $(GATE_DIR)/sram_gate/pbuf_sw_tb
 	$(call gate_run,$(GATE_DIR)/tcache_stuck/pbuf_tcache_tb,$(GATE_TCACHE_RUN),$(GATE_DIR)/tcache_stuck/tcache.log,FAIL,$(GATE_TCACHE_CAUGHT))
 	$(call gate_run,$(GATE_DIR)/table_stuck/pbuf_tb,$(GATE_TABLE_RUN),$(GATE_DIR)/table_stuck/table.log,FAIL,$(GATE_TABLE_CAUGHT))
+	$(call gate_run,$(GATE_DIR)/sram_gate/pbuf_sw_tb,$(GATE_SRAM_RUN),$(GATE_DIR)/sram_gate/none.log,PASS)
+	$(call gate_run,$(GATE_DIR)/sram_gate/pbuf_sw_tb,$(GATE_SRAM_RUN) +stuck_bank=4,$(GATE_DIR)/sram_gate/stuck_4.log,FAIL,$(call GATE_SRAM_STUCK_CAUGHT,4))
+	$(call gate_run,$(GATE_DIR)/sram_gate/pbuf_sw_tb,$(GATE_SRAM_RUN) +stuck_bank=5,$(GATE_DIR)/sram_gate/stuck_5.log,FAIL,$(call GATE_SRAM_STUCK_CAUGHT,5))
+	$(call gate_run,$(GATE_DIR)/sram_gate/pbuf_sw_tb,$(GATE_SRAM_RUN) +stuck_bank=6,$(GATE_DIR)/sram_gate/stuck_6.log,FAIL,$(call GATE_SRAM_STUCK_CAUGHT,6))
+	$(call gate_run,$(GATE_DIR)/sram_gate/pbuf_sw_tb,$(GATE_SRAM_RUN) +stuck_bank=7,$(GATE_DIR)/sram_gate/stuck_7.log,FAIL,$(call GATE_SRAM_STUCK_CAUGHT,7))
+	$(call gate_run,$(GATE_DIR)/sram_gate/pbuf_sw_tb,$(GATE_SRAM_RUN) +drop_bank=$(GATE_SRAM_DROP_BANK),$(GATE_DIR)/sram_gate/drop_$(GATE_SRAM_DROP_BANK).log,FAIL,$(call GATE_SRAM_DROP_CAUGHT,$(GATE_SRAM_DROP_BANK)))
