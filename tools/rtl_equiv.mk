@@ -1,16 +1,13 @@
-# Equivalence of the RTL with releases 1.4 and 1.3
+# Equivalence of the RTL with release 1.5
 
 RTL_EQUIV_DIR ?= build/rtl_equiv
 RTL_EQUIV_BROKEN := $(RTL_EQUIV_DIR)/broken
 
-# Release 1.3's sources, and release 1.4's, which are release 1.3's with ECO 2's RTL patch
-# Releases 1.1 and 1.2 are no longer compared. Release 1.3's release run proved its RTL equal to both, so the
-# proof of this tree with HOLD clear against release 1.3 carries over to them.
-RTL_EQUIV_RELEASE_1_3 ?= 3c58f6b
-RTL_EQUIV_RELEASE_1_4 ?= cff1f07
-RTL_EQUIV_PATCH_1_4 := eco/eco2/rtl.patch
-RTL_EQUIV_GOLDEN_1_3 := $(RTL_EQUIV_DIR)/release_1_3
-RTL_EQUIV_GOLDEN_1_4 := $(RTL_EQUIV_DIR)/release_1_4
+# Release 1.5's sources
+# Releases 1.3 and 1.4 are no longer compared. Release 1.5's release run proved its RTL equal to release 1.4,
+# and with HOLD clear to release 1.3, so the proof of this tree against release 1.5 carries over to them.
+RTL_EQUIV_RELEASE_1_5 ?= f25f590
+RTL_EQUIV_GOLDEN_1_5 := $(RTL_EQUIV_DIR)/release_1_5
 
 # Check out the reference sources: commit, patch held in that commit or nothing
 # The file is named after the commit, so that another commit is checked out afresh.
@@ -22,14 +19,10 @@ $(if $(2),git show $(1):$(2) | patch -p1 -d $(@D) --forward --batch --no-backup-
 touch $@
 endef
 
-$(RTL_EQUIV_GOLDEN_1_3)/$(RTL_EQUIV_RELEASE_1_3).sources:
-	$(call rtl_equiv_reference,$(RTL_EQUIV_RELEASE_1_3))
+$(RTL_EQUIV_GOLDEN_1_5)/$(RTL_EQUIV_RELEASE_1_5).sources:
+	$(call rtl_equiv_reference,$(RTL_EQUIV_RELEASE_1_5))
 
-$(RTL_EQUIV_GOLDEN_1_4)/$(RTL_EQUIV_RELEASE_1_4).sources:
-	$(call rtl_equiv_reference,$(RTL_EQUIV_RELEASE_1_4),$(RTL_EQUIV_PATCH_1_4))
-
-RTL_EQUIV_REFERENCES := $(RTL_EQUIV_GOLDEN_1_3)/$(RTL_EQUIV_RELEASE_1_3).sources \
-  $(RTL_EQUIV_GOLDEN_1_4)/$(RTL_EQUIV_RELEASE_1_4).sources
+RTL_EQUIV_REFERENCES := $(RTL_EQUIV_GOLDEN_1_5)/$(RTL_EQUIV_RELEASE_1_5).sources
 
 # Prove one level of a tree against a reference: top, design description, reference, candidate root, folder
 define rtl_equiv_level
@@ -50,23 +43,12 @@ set -- $(3); while [ $$# -gt 0 ]; do \
   shift 2; done
 endef
 
-# Tie HOLD clear
-# hold_q becomes a wire at 0 in place of its register, so HOLD is clear from the first cycle. The loads of
-# POWER and ISOLATE with bit 2 of the write data set are still compared, which an input rule would not do.
-RTL_EQUIV_HOLD_CLEAR := $(RTL_EQUIV_DIR)/hold_clear
-RTL_EQUIV_HOLD_EDITS := "logic        hold_q;" "wire         hold_q = 1'b0;" \
-  "hold_q <= 1'b0;" "" "hold_q <= xfer_wdata[2];" ""
-
 .PHONY: rtl-equiv rtl-equiv-broken
 
-# Prove this tree equal to release 1.4, and with HOLD clear to release 1.3
+# Prove this tree equal to release 1.5 at both levels
 rtl-equiv: $(RTL_EQUIV_REFERENCES)
-	$(call rtl_equiv_level,pbuf_sw,designs/pbuf_sw.json,$(RTL_EQUIV_GOLDEN_1_4),.,$(RTL_EQUIV_DIR)/pbuf_sw_1_4)
-	$(call rtl_equiv_level,jessamine_pbuf,design.json,$(RTL_EQUIV_GOLDEN_1_4),.,$(RTL_EQUIV_DIR)/jessamine_pbuf_1_4)
-	$(call rtl_equiv_copy,$(RTL_EQUIV_HOLD_CLEAR))
-	$(call rtl_equiv_edit,$(RTL_EQUIV_HOLD_CLEAR),pbuf_regs.sv,$(RTL_EQUIV_HOLD_EDITS))
-	$(call rtl_equiv_level,pbuf_sw,designs/pbuf_sw.json,$(RTL_EQUIV_GOLDEN_1_3),$(RTL_EQUIV_HOLD_CLEAR),$(RTL_EQUIV_DIR)/pbuf_sw_1_3)
-	$(call rtl_equiv_level,jessamine_pbuf,design.json,$(RTL_EQUIV_GOLDEN_1_3),$(RTL_EQUIV_HOLD_CLEAR),$(RTL_EQUIV_DIR)/jessamine_pbuf_1_3)
+	$(call rtl_equiv_level,pbuf_sw,designs/pbuf_sw.json,$(RTL_EQUIV_GOLDEN_1_5),.,$(RTL_EQUIV_DIR)/pbuf_sw_1_5)
+	$(call rtl_equiv_level,jessamine_pbuf,design.json,$(RTL_EQUIV_GOLDEN_1_5),.,$(RTL_EQUIV_DIR)/jessamine_pbuf_1_5)
 
 # Expect a broken copy to fail at one point: copy, top, design description, reference, point
 define rtl_equiv_expect_failure
@@ -80,30 +62,76 @@ grep -h 'Verdict\|differs at\|failing point' $(1).log | head -6
 echo "rtl_equiv: the broken copy $(notdir $(1)) fails at $(5), as it must"
 endef
 
+# Expect a copy whose fault the proof cannot see to prove equal: copy, top, design description, reference
+define rtl_equiv_expect_proof
+if ! $(call rtl_equiv_level,$(2),$(3),$(4),$(1),$(1)/$(2)) > $(1).log 2>&1; then \
+  cat $(1).log; echo "rtl_equiv: the copy $(notdir $(1)) was expected to prove equal"; exit 1; fi
+grep -h 'Verdict\|macros, ' $(1).log
+endef
+
 # Wrong forms of one bit each
 RTL_EQUIV_OWNER_LOAD := owner_m_q <= owner_x_q;
 RTL_EQUIV_OWNER_WRONG := owner_m_q <= owner_x_q ^ 16'h0020;
-RTL_EQUIV_RETURN := assign p2_return_data = return_data[2];
-RTL_EQUIV_RETURN_WRONG := assign p2_return_data = {return_data[2][127:1], return_data[3][0]};
 RTL_EQUIV_ISOLATE_LOAD := isolate_q <= xfer_wdata[1];
 RTL_EQUIV_ISOLATE_WRONG := isolate_q <= xfer_wdata[3];
-RTL_EQUIV_CTRL_READ := ADDR_CTRL: read_value = {29'd0, hold_q, isolate_q, power_q};
-RTL_EQUIV_CTRL_WRONG := ADDR_CTRL: read_value = {28'd0, power_q, hold_q, isolate_q, power_q};
 
-# Each proof must fail on a copy with one bit changed. Against release 1.4, bit 5 of the middle grant stage is
-# loaded inverted in pbuf_sw, and ISOLATE is loaded from bit 3 of the write data at the top. Against release 1.3,
-# copies with HOLD clear also return bit 0 of port 3's data on port 2, or read POWER at bit 3 of CTRL too.
+# Fault switch of bank 5's SRAM wrapper, passed down from pbuf_sw through pbuf_bank
+RTL_EQUIV_FAULT_EDITS_WRAPPER := "parameter bit GATE_CLOCK = 1'b0" "parameter bit GATE_CLOCK = 1'b0, parameter bit FAULT = 1'b0"
+RTL_EQUIV_FAULT_EDITS_BANK := "parameter bit GATE_SRAM_CLOCK = 1'b0" \
+  "parameter bit GATE_SRAM_CLOCK = 1'b0, parameter bit SRAM_FAULT = 1'b0" \
+  ".GATE_CLOCK (GATE_SRAM_CLOCK)" ".GATE_CLOCK (GATE_SRAM_CLOCK), .FAULT (SRAM_FAULT)"
+RTL_EQUIV_FAULT_EDITS_SW := "  ) u_bank5 (" "  , .SRAM_FAULT (1'b1)) u_bank5 ("
+
+# Gate enable of bank 5 without address 0x07, or stuck high
+RTL_EQUIV_GATE_ENABLE := .enable      (ce),
+RTL_EQUIV_GATE_ADDRESS := .enable      (FAULT ? ce && !(addr == 8'h07) : ce),
+RTL_EQUIV_GATE_STUCK := .enable      (FAULT ? ce || 1'b1 : ce),
+
+# Bank 5's macro clocked by bank 4's gate, by way of a clock port through pbuf_bank
+RTL_EQUIV_OTHER_GATE_WRAPPER := "output logic [127:0] rdata" "output logic [127:0] rdata, input logic other_gclk, output logic own_gclk" \
+  ".gclk        (macro_clk)" ".gclk        (own_gclk)" \
+  "end else begin : gen_free" \
+  "if (FAULT) begin : gen_other assign macro_clk = other_gclk; end else begin : gen_own assign macro_clk = own_gclk; end end else begin : gen_free" \
+  "assign macro_clk = clk;" "assign macro_clk = clk; assign own_gclk = clk;"
+RTL_EQUIV_OTHER_GATE_BANK := "output logic [127:0] rdata_q" "output logic [127:0] rdata_q, input logic other_sram_gclk, output logic sram_gclk" \
+  ".rdata       (sram_rdata)" ".rdata       (sram_rdata), .other_gclk (other_sram_gclk), .own_gclk (sram_gclk)"
+RTL_EQUIV_OTHER_GATE_SW := "logic [3:0][127:0] return_data;" "logic [3:0][127:0] return_data; logic bank4_sram_gclk;" \
+  ".rdata_q        (bank_rdata[0])" ".rdata_q        (bank_rdata[0]), .other_sram_gclk (1'b0), .sram_gclk (bank4_sram_gclk)" \
+  ".rdata_q        (bank_rdata[1])" ".rdata_q        (bank_rdata[1]), .other_sram_gclk (bank4_sram_gclk), .sram_gclk ()" \
+  ".rdata_q        (bank_rdata[2])" ".rdata_q        (bank_rdata[2]), .other_sram_gclk (1'b0), .sram_gclk ()" \
+  ".rdata_q        (bank_rdata[3])" ".rdata_q        (bank_rdata[3]), .other_sram_gclk (1'b0), .sram_gclk ()"
+
+# Failing points
+RTL_EQUIV_OWNER_POINT := owner_m_q_reg[5]:data
+RTL_EQUIV_ISOLATE_POINT := u_regs.isolate_q_reg:data
+RTL_EQUIV_GATE_ADDRESS_POINT := u_bank5.u_sram.u_macro.ce_in
+RTL_EQUIV_OTHER_GATE_POINT := u_bank5.u_sram.u_macro.ce_in
+
+# Each proof must fail on a copy with one fault, at the named point
+# Bit 5 of the middle grant stage is loaded inverted in pbuf_sw, and ISOLATE is loaded from bit 3 of the write
+# data at the top. Bank 5's SRAM clock gate skips address 0x07 in one copy, and in another bank 5's macro is
+# clocked by bank 4's gate.
 rtl-equiv-broken: $(RTL_EQUIV_REFERENCES)
-	$(call rtl_equiv_copy,$(RTL_EQUIV_BROKEN)/owner_1_4)
-	$(call rtl_equiv_edit,$(RTL_EQUIV_BROKEN)/owner_1_4,pbuf_sw.sv,"$(RTL_EQUIV_OWNER_LOAD)" "$(RTL_EQUIV_OWNER_WRONG)")
-	$(call rtl_equiv_expect_failure,$(RTL_EQUIV_BROKEN)/owner_1_4,pbuf_sw,designs/pbuf_sw.json,$(RTL_EQUIV_GOLDEN_1_4),owner_m_q_reg[5]:data)
-	$(call rtl_equiv_copy,$(RTL_EQUIV_BROKEN)/isolate_1_4)
-	$(call rtl_equiv_edit,$(RTL_EQUIV_BROKEN)/isolate_1_4,pbuf_regs.sv,"$(RTL_EQUIV_ISOLATE_LOAD)" "$(RTL_EQUIV_ISOLATE_WRONG)")
-	$(call rtl_equiv_expect_failure,$(RTL_EQUIV_BROKEN)/isolate_1_4,jessamine_pbuf,design.json,$(RTL_EQUIV_GOLDEN_1_4),u_regs.isolate_q_reg:data)
-	$(call rtl_equiv_copy,$(RTL_EQUIV_BROKEN)/return_1_3)
-	$(call rtl_equiv_edit,$(RTL_EQUIV_BROKEN)/return_1_3,pbuf_regs.sv,$(RTL_EQUIV_HOLD_EDITS))
-	$(call rtl_equiv_edit,$(RTL_EQUIV_BROKEN)/return_1_3,pbuf_sw.sv,"$(RTL_EQUIV_RETURN)" "$(RTL_EQUIV_RETURN_WRONG)")
-	$(call rtl_equiv_expect_failure,$(RTL_EQUIV_BROKEN)/return_1_3,pbuf_sw,designs/pbuf_sw.json,$(RTL_EQUIV_GOLDEN_1_3),p2_return_data[0])
-	$(call rtl_equiv_copy,$(RTL_EQUIV_BROKEN)/ctrl_1_3)
-	$(call rtl_equiv_edit,$(RTL_EQUIV_BROKEN)/ctrl_1_3,pbuf_regs.sv,$(RTL_EQUIV_HOLD_EDITS) "$(RTL_EQUIV_CTRL_READ)" "$(RTL_EQUIV_CTRL_WRONG)")
-	$(call rtl_equiv_expect_failure,$(RTL_EQUIV_BROKEN)/ctrl_1_3,jessamine_pbuf,design.json,$(RTL_EQUIV_GOLDEN_1_3),xfer_rdata_reg[3]:data)
+	$(call rtl_equiv_copy,$(RTL_EQUIV_BROKEN)/owner_1_5)
+	$(call rtl_equiv_edit,$(RTL_EQUIV_BROKEN)/owner_1_5,pbuf_sw.sv,"$(RTL_EQUIV_OWNER_LOAD)" "$(RTL_EQUIV_OWNER_WRONG)")
+	$(call rtl_equiv_expect_failure,$(RTL_EQUIV_BROKEN)/owner_1_5,pbuf_sw,designs/pbuf_sw.json,$(RTL_EQUIV_GOLDEN_1_5),$(RTL_EQUIV_OWNER_POINT))
+	$(call rtl_equiv_copy,$(RTL_EQUIV_BROKEN)/isolate_1_5)
+	$(call rtl_equiv_edit,$(RTL_EQUIV_BROKEN)/isolate_1_5,pbuf_regs.sv,"$(RTL_EQUIV_ISOLATE_LOAD)" "$(RTL_EQUIV_ISOLATE_WRONG)")
+	$(call rtl_equiv_expect_failure,$(RTL_EQUIV_BROKEN)/isolate_1_5,jessamine_pbuf,design.json,$(RTL_EQUIV_GOLDEN_1_5),$(RTL_EQUIV_ISOLATE_POINT))
+	$(call rtl_equiv_copy,$(RTL_EQUIV_BROKEN)/gate_address_1_5)
+	$(call rtl_equiv_edit,$(RTL_EQUIV_BROKEN)/gate_address_1_5,pbuf_sram_256x128.sv,$(RTL_EQUIV_FAULT_EDITS_WRAPPER) "$(RTL_EQUIV_GATE_ENABLE)" "$(RTL_EQUIV_GATE_ADDRESS)")
+	$(call rtl_equiv_edit,$(RTL_EQUIV_BROKEN)/gate_address_1_5,pbuf_bank.sv,$(RTL_EQUIV_FAULT_EDITS_BANK))
+	$(call rtl_equiv_edit,$(RTL_EQUIV_BROKEN)/gate_address_1_5,pbuf_sw.sv,$(RTL_EQUIV_FAULT_EDITS_SW))
+	$(call rtl_equiv_expect_failure,$(RTL_EQUIV_BROKEN)/gate_address_1_5,pbuf_sw,designs/pbuf_sw.json,$(RTL_EQUIV_GOLDEN_1_5),$(RTL_EQUIV_GATE_ADDRESS_POINT))
+	$(call rtl_equiv_copy,$(RTL_EQUIV_BROKEN)/other_gate_1_5)
+	$(call rtl_equiv_edit,$(RTL_EQUIV_BROKEN)/other_gate_1_5,pbuf_sram_256x128.sv,$(RTL_EQUIV_FAULT_EDITS_WRAPPER) $(RTL_EQUIV_OTHER_GATE_WRAPPER))
+	$(call rtl_equiv_edit,$(RTL_EQUIV_BROKEN)/other_gate_1_5,pbuf_bank.sv,$(RTL_EQUIV_FAULT_EDITS_BANK) $(RTL_EQUIV_OTHER_GATE_BANK))
+	$(call rtl_equiv_edit,$(RTL_EQUIV_BROKEN)/other_gate_1_5,pbuf_sw.sv,$(RTL_EQUIV_FAULT_EDITS_SW) $(RTL_EQUIV_OTHER_GATE_SW))
+	$(call rtl_equiv_expect_failure,$(RTL_EQUIV_BROKEN)/other_gate_1_5,pbuf_sw,designs/pbuf_sw.json,$(RTL_EQUIV_GOLDEN_1_5),$(RTL_EQUIV_OTHER_GATE_POINT))
+	$(call rtl_equiv_copy,$(RTL_EQUIV_BROKEN)/gate_stuck_1_5)
+	$(call rtl_equiv_edit,$(RTL_EQUIV_BROKEN)/gate_stuck_1_5,pbuf_sram_256x128.sv,$(RTL_EQUIV_FAULT_EDITS_WRAPPER) "$(RTL_EQUIV_GATE_ENABLE)" "$(RTL_EQUIV_GATE_STUCK)")
+	$(call rtl_equiv_edit,$(RTL_EQUIV_BROKEN)/gate_stuck_1_5,pbuf_bank.sv,$(RTL_EQUIV_FAULT_EDITS_BANK))
+	$(call rtl_equiv_edit,$(RTL_EQUIV_BROKEN)/gate_stuck_1_5,pbuf_sw.sv,$(RTL_EQUIV_FAULT_EDITS_SW))
+	$(call rtl_equiv_expect_proof,$(RTL_EQUIV_BROKEN)/gate_stuck_1_5,pbuf_sw,designs/pbuf_sw.json,$(RTL_EQUIV_GOLDEN_1_5))
+	@echo "rtl_equiv: the copy gate_stuck_1_5 proves equal, as it must, because the macro's chip enable still qualifies every edge"
+	@echo "rtl_equiv: a gate enable stuck high is left to the partition bench, which make gate-mutants runs"

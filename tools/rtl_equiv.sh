@@ -41,14 +41,17 @@ lib_list=$(printf "'%s', " "${libs[@]}")
 
 # Levels
 # The top sees pbuf_sw as a black box and runs on both clocks. The control rule is off there, as in the
-# netlist proof, because sign-off checks the APB crossing.
+# netlist proof, because sign-off checks the APB crossing. The partition's SRAM clocks are gated in this tree
+# and free in release 1.5, so only there are the macro clock gates moved into the chip enables.
 box_args=()
 clocks="'clk'"
 control_rule=on
+gated_macros=yes
 if [ "$top" = jessamine_pbuf ]; then
   box_args=(--blackbox pbuf_sw)
   clocks="'clk', 'pclk'"
   control_rule=off
+  gated_macros=no
 fi
 
 # Write a reference of each release
@@ -106,12 +109,28 @@ for side in golden candidate; do
     || fail "lowering of the $side failed, see $work/lower_$side.log"
 done
 
+# Move each gated macro clock of either side into the chip enable
+# Each macro then takes the free clock, and its ce_in is ANDed with ENA or SE of every gate on the way, which
+# is exactly the set of cycles in which the gated macro sees an edge.
+golden_netlist=golden
+candidate_netlist=candidate
+if [ $gated_macros = yes ]; then
+  for side in golden candidate; do
+    python3 "$scripts/gated_macro_clock.py" "$work/$side.json" "$work/${side}_macros.json" --top "$top" \
+      --gate ICGx1_ASAP7_75t_R --macro fakeram_256x128:clk:ce_in --macro fakeram7_256x32:clk:ce_in \
+      --summary "$work/macros_$side.txt" > "$work/macros_$side.log" 2>&1 \
+      || fail "the $side's macro clocks could not be rewritten, see $work/macros_$side.log"
+  done
+  golden_netlist=golden_macros
+  candidate_netlist=candidate_macros
+fi
+
 # Keep the golden's name where a candidate net has two
-python3 "$scripts/prefer_golden_names.py" "$work/golden.json" "$work/candidate.json" \
+python3 "$scripts/prefer_golden_names.py" "$work/$golden_netlist.json" "$work/$candidate_netlist.json" \
   "$work/candidate_named.json" --top "$top" || fail "the candidate's names could not be sorted"
 
 # Write both netlists
-for pair in golden:golden candidate:candidate_named; do
+for pair in golden:$golden_netlist candidate:candidate_named; do
   side=${pair%%:*}
   {
     echo "read_json ${pair#*:}.json"
@@ -191,6 +210,14 @@ for problem in problems:
     print(f"rtl_equiv: {problem}")
 sys.exit(1 if problems else 0)
 SUMMARY
-[ "${PIPESTATUS[0]}" -eq 0 ] || fail "no proof, see $work/check.out"
+summary_status=${PIPESTATUS[0]}
+
+# List the macros and their clock gates on either side
+if [ $gated_macros = yes ]; then
+  for side in golden candidate; do
+    sed "s/^/rtl_equiv: $side /" "$work/macros_$side.txt"
+  done | tee -a "$work/summary.txt"
+fi
+[ "$summary_status" -eq 0 ] || fail "no proof, see $work/check.out"
 touch "$work/proved"
 echo "rtl_equiv: $top PASS"
