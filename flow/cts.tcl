@@ -15,7 +15,7 @@ set_wire_rc -clock -layer M5
 # clocked early and meet their 50 ps hold without delay cells. Their 25 fF
 # pins would slow the whole level if hung on it directly.
 # An SRAM behind a clock gate of its own is taken off at the gate's clock pin,
-# and the gate then stands in for the SRAM's buffer.
+# and the gate then stands in for the SRAM's buffer, next to the macro's pin.
 set block [ord::get_db_block]
 set sram_pins {}
 set sram_clocks [dict create]
@@ -109,6 +109,20 @@ foreach pin $sram_pins {
   lassign [$pin getAvgXY] found pin_x pin_y
   if {$sram_clock_levels == 0} {
     set port_net [[$block findBTerm [dict get $sram_clocks $pin]] getNet]
+    if {[dict exists $sram_gates $pin]} {
+      set gate [dict get $sram_gates $pin]
+      $gate swapMaster [[ord::get_db] findMaster $sram_clock_gate]
+      $pin connect $port_net
+      foreach macro_pin [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[[[$macro_pin getInst] getMaster] getName] in $macro_names} {
+          lassign [$macro_pin getAvgXY] found pin_x pin_y
+        }
+      }
+      $gate setLocation [expr {int($pin_x)}] [expr {int($pin_y)}]
+      $gate setPlacementStatus PLACED
+      puts "clock gate [$gate getName] taken from the port net [$port_net getName]"
+      continue
+    }
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] \
       "clkbuf_sram_[lsearch $sram_pins $pin]"]
     set sram_net [odb::dbNet_create $block "[$buffer getName]_net"]

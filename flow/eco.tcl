@@ -57,12 +57,25 @@ if {[info exists ::env(LAYOUT_HOOKS)] && [file exists $::env(LAYOUT_HOOKS)/hold_
 
 # Repair setup, then hold, on the extracted wires
 # Setup is repaired with a margin, because the nets routed again come out
-# longer than the repair's estimate of them. Hold at the SRAM clock pins is
-# repaired to a larger margin, because sign-off reads those paths about 5 ps
-# under this stage's view.
+# longer than the repair's estimate of them, and hold repair keeps that
+# margin. Without it the partition's hold buffers on the grant inputs took
+# its setup from +21.4 to +5.4 ps. Hold at the SRAM clock pins is repaired to
+# a larger margin, because sign-off reads those paths about 5 ps under this
+# stage's view.
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+
+# Give the slack above the margin back as power
+# Cells sized up at placement for paths that met with room to spare are
+# sized down or moved to a higher threshold. Between two runs of the top
+# whose only difference was the partition's timing view, placement sized up
+# 11,307 cells in one and 9,316 in the other, and the top drew 0.72 mW more.
+set kept_setup_margin $eco_setup_margin
+if {$recover_power_margin ne ""} {
+  repair_timing -recover_power 100 -setup_margin $recover_power_margin
+  set kept_setup_margin $recover_power_margin
+}
 set_clock_uncertainty -hold $sram_hold_uncertainty [get_pins *u_macro/clk]
-repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+repair_timing -hold -hold_margin $hold_margin -setup_margin $kept_setup_margin {*}$hold_repair_options
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 read_wires

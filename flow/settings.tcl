@@ -127,9 +127,19 @@ set route_adjustment 0.25
 set route_iterations 64
 
 # Timing ECO
-# Hold at the SRAM clock pins is repaired against the constraints' 10 ps of
+# Hold repair pads the partition's input paths up to the setup margin, and
+# sign-off read those paths 3 ps above the flow: at 25 ps the partition ended
+# at +28.2 ps, under the release's +30 ps, and at 30 ps at +39.7 ps. Hold at
+# the SRAM clock pins is repaired against the constraints' 10 ps of
 # uncertainty and 5 ps more.
-set eco_setup_margin 20
+set eco_setup_margin 30
+
+# Power recovery in the timing ECO gives back the setup slack above this, at
+# the top only. The top's sign-off read its setup 20 ps or more above the
+# ECO's view in every run of release 1.6. In the partition a recovery to the
+# repair's own margin resized 268 cells and took its sign-off setup from
+# +39.7 to +24.0 ps, because sign-off reads its input paths only 3 ps above.
+set recover_power_margin [dict get {jessamine_pbuf 20 pbuf_sw {}} $level]
 set sram_hold_uncertainty 15
 
 # Final

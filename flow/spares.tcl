@@ -57,6 +57,7 @@ foreach lef $cell_lefs {
   lappend lef_arguments --lef $lef
 }
 set clean 0
+set move_counts [dict create]
 for {set round 1} {$round <= 12} {incr round} {
   set handle [open $build_dir/spares_drc.rpt]
   set text [read $handle]
@@ -93,11 +94,17 @@ for {set round 1} {$round <= 12} {incr round} {
   }
 
   # Move the spares named and route the ties again
+  # A spare moved for a second time is aimed 2 um further off each time, west
+  # and east in turn. The free site next to its last one gave the router the
+  # same M1 patch, and at the top one OAI21 went back and forth for 12 rounds.
   global_route -start_incremental
   foreach name [lsort -unique $moves] {
     set inst [$block findInst $name]
     lassign [$inst getLocation] x y
-    place_cell $inst $x $y
+    dict incr move_counts $name
+    set count [dict get $move_counts $name]
+    set shift [expr {($count - 1) * 2000 * ($count % 2 ? 1 : -1)}]
+    place_cell $inst [expr {$x + $shift}] $y
     puts "spares: round $round moves $name to ([expr {[lindex [$inst getLocation] 0] / 1000.0}],\
       [expr {[lindex [$inst getLocation] 1] / 1000.0}]) um"
     foreach iterm [$inst getITerms] {
