@@ -126,6 +126,12 @@ figure = "die_area_um2"
 min = 39062
 max = 39063
 
+# Gating the partition's four data SRAM clocks by ce_in takes power at TT on the sign-off workload from
+# release 1.5's 74.58 mW to at most this
+[[goal]]
+figure = "power_mw"
+max = 65.4
+
 # Faults in HOLD that the bench must catch, since the sampled mutants may miss its few lines
 [[fault]]
 name = "hold_without_reset"

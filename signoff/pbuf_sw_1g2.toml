@@ -50,3 +50,9 @@ reason = "the partition's clock gate and clamps sit in the top, so nothing insid
 figure = "die_area_um2"
 min = 9861
 max = 9863
+
+# Gating the partition's four data SRAM clocks by ce_in takes power at TT on the sign-off workload from
+# release 1.5's 31.79 mW to at most this
+[[goal]]
+figure = "power_mw"
+max = 22.6
