@@ -63,13 +63,11 @@ synth: $(SYNTH_DIR)/pbuf_sw.v $(SYNTH_DIR)/jessamine_pbuf.v
 -include flow/flow.mk
 -include flow/handoff.mk
 
-# Testbench runs outside sign-off, the tests of the clock gates' enables, the HOLD cases' faults and the partition
-# monitor against the locked one
+# Testbench runs outside sign-off, the tests of the clock gates' enables and the HOLD cases' faults
 -include tb/tb.mk
 -include tb/gate_tests.mk
 -include tb/copy_checks.mk
 -include tb/hold_cases.mk
--include tb/sw_monitor.mk
 
 # Netlist checks of the project's own
 -include checks/checks.mk

@@ -47,7 +47,9 @@ its lines and adds one line for each bank::
 Comparison with the locked monitor
 ----------------------------------
 
-``make sw-monitor-check`` runs outside CI. It builds the partition bench with the locked bench (all of
+``make sw-monitor-check`` ran outside CI at commit 44568d6 and is not in later commits, because release 1.6
+gates the four clocks in ``rtl/`` and its copies of release 1.5's RTL no longer apply. Run it at that
+commit. It builds the partition bench with the locked bench (all of
 ``tb/`` at ``SW_MONITOR_LOCKED``, default f25f590) and with the new one, on the RTL and on the final
 partition netlist (``SW_MONITOR_NETLIST``), and on scripted copies of the RTL, and runs the three partition
 runs on each. ``scripts/monitor_counts.py`` compares the counts. The target fails on a run that does not end
