@@ -67,3 +67,18 @@ release_1_5_record_top,jessamine_pbuf,signoff,41.0,0.0,7.9,0,0,6168,35881,area_r
 release_1_5_record_sw,pbuf_sw,signoff,41.3,0.0,8.0,0,0,943,6473,area_recovery.rst
 release_1_5_top,jessamine_pbuf,signoff,41.0,0.0,7.9,0,0,6168,35881,area_recovery.rst
 release_1_5_sw,pbuf_sw,signoff,41.3,0.0,8.0,0,0,943,6473,area_recovery.rst
+run1_sw,pbuf_sw,signoff slack and power,13.4,0.0,9.5,,,,,sram_gating.rst
+run1_top,jessamine_pbuf,signoff slack and power,33.0,0.0,8.0,,,,,sram_gating.rst
+e1_sw,pbuf_sw,signoff slack and power,10.3,0.0,9.4,,,,,sram_gating.rst
+run2_sw,pbuf_sw,signoff slack and power,28.4,0.0,9.4,,,,,sram_gating.rst
+run3_sw,pbuf_sw,signoff slack and power,28.2,0.0,9.4,,,,,sram_gating.rst
+run3_top,jessamine_pbuf,signoff slack and power,46.2,0.0,8.3,,,,,sram_gating.rst
+run4_sw,pbuf_sw,signoff slack and power,39.7,0.0,8.9,,,,,sram_gating.rst
+run4_top,jessamine_pbuf,signoff slack and power,54.0,0.0,8.7,,,,,sram_gating.rst
+run6_sw,pbuf_sw,signoff slack and power,24.0,0.0,8.8,,,,,sram_gating.rst
+run6_top,jessamine_pbuf,signoff slack and power,45.4,0.0,8.7,,,,,sram_gating.rst
+run7_top,jessamine_pbuf,final hold stop,,,4.5,,,,,sram_gating.rst
+run9_top,jessamine_pbuf,signoff slack and power,31.8,0.0,8.2,,,,,sram_gating.rst
+run10_top,jessamine_pbuf,signoff slack power and drc,46.1,0.0,8.8,0,2,,,sram_gating.rst
+record_1_6_sw,pbuf_sw,signoff,39.7,0.0,8.9,0,0,949,6505,sram_gating.rst
+record_1_6_top,jessamine_pbuf,signoff (drc failed),31.8,0.0,8.2,0,2,5971,34093,sram_gating.rst

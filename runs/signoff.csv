@@ -20,20 +20,20 @@ jessamine_pbuf,wire_length_um,490262
 jessamine_pbuf_1g2,bench_lines_per_cycle,3.456
 jessamine_pbuf_1g2,bench_read_latency_cycles,6
 jessamine_pbuf_1g2,bench_write_lines_per_cycle,3.044
-jessamine_pbuf_1g2,cell_area_um2,6168.24
+jessamine_pbuf_1g2,cell_area_um2,5971.05
 jessamine_pbuf_1g2,core_area_um2,36347.9
 jessamine_pbuf_1g2,die_area_um2,39062.5
 jessamine_pbuf_1g2,die_aspect,1.6
 jessamine_pbuf_1g2,excepted_endpoints,2238
 jessamine_pbuf_1g2,exceptions,19
-jessamine_pbuf_1g2,hold_slack_ns,0.007945
+jessamine_pbuf_1g2,hold_slack_ns,0.008198
 jessamine_pbuf_1g2,max_delays_ns,0.8333
 jessamine_pbuf_1g2,period_ns,0.8333
-jessamine_pbuf_1g2,power_mw,74.5801
-jessamine_pbuf_1g2,setup_slack_ns,0.040992
-jessamine_pbuf_1g2,synth_cells,24620
+jessamine_pbuf_1g2,power_mw,64.6435
+jessamine_pbuf_1g2,setup_slack_ns,0.031778
+jessamine_pbuf_1g2,synth_cells,24699
 jessamine_pbuf_1g2,timed_endpoints,56927
-jessamine_pbuf_1g2,wire_length_um,479682
+jessamine_pbuf_1g2,wire_length_um,483226
 jessamine_pbuf_1g2_eco2,bench_lines_per_cycle,3.456
 jessamine_pbuf_1g2_eco2,bench_read_latency_cycles,6
 jessamine_pbuf_1g2_eco2,bench_write_lines_per_cycle,3.044
@@ -81,18 +81,18 @@ pbuf_sw,setup_slack_ns,0.026951
 pbuf_sw,synth_cells,4477
 pbuf_sw,timed_endpoints,6612
 pbuf_sw,wire_length_um,180901
-pbuf_sw_1g2,cell_area_um2,943.472
+pbuf_sw_1g2,cell_area_um2,948.852
 pbuf_sw_1g2,core_area_um2,9782.45
 pbuf_sw_1g2,die_area_um2,9861.91
 pbuf_sw_1g2,excepted_endpoints,0
 pbuf_sw_1g2,exceptions,4
-pbuf_sw_1g2,hold_slack_ns,0.007993
+pbuf_sw_1g2,hold_slack_ns,0.008901
 pbuf_sw_1g2,period_ns,0.8333
-pbuf_sw_1g2,power_mw,31.7918
-pbuf_sw_1g2,setup_slack_ns,0.041262
-pbuf_sw_1g2,synth_cells,4416
-pbuf_sw_1g2,timed_endpoints,6612
-pbuf_sw_1g2,wire_length_um,178455
+pbuf_sw_1g2,power_mw,22.2994
+pbuf_sw_1g2,setup_slack_ns,0.039721
+pbuf_sw_1g2,synth_cells,4259
+pbuf_sw_1g2,timed_endpoints,6620
+pbuf_sw_1g2,wire_length_um,181098
 pbuf_sw_eco1,cell_area_um2,1068.15
 pbuf_sw_eco1,core_area_um2,9782.45
 pbuf_sw_eco1,die_area_um2,9861.91
