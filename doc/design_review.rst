@@ -606,9 +606,10 @@ netlists, recorded in ``runs/``).
        slower port also costs setup at the partition's inputs, so the post-route hold repair now keeps
        the setup margin and the repair aims at 25 ps. The hold buffers in front of the SRAM inputs are
        counted against release 1.5's 22.
-     - The release record: sign-off hold at the SRAM inputs at FF by bank, ``make power-breakdown`` (hold
-       buffers by load), ``make check-clock-tree`` (each macro's clock against the flip-flops) and the
-       partition's setup by group.
+     - Run ``record_1_6`` (``runs/sram_gating.rst``): SRAM input hold at FF +12.1 to +21.6 ps by bank,
+       31 hold buffers in front of the SRAM inputs by ``make power-breakdown`` (a miss against 22), the macros
+       44.8 to 53.0 ps ahead of the partition's flip-flops at SS by ``make check-clock-tree``, and the
+       partition's setup +39.7 ps.
    * - R10.2
      - Sign-off counts ``u_sw`` at the power of the partition's own run, whose upper banks are enabled in 20
        to 33% of cycles, while the top's streaming workload enables each in 33.8%. On that workload the
@@ -618,4 +619,6 @@ netlists, recorded in ``runs/``).
      - The README gives the top's power as sign-off counts it and the gating estimate's figure for the
        streaming workload beside it. The drop keeps more than 1% to its summed limit, so the missing current
        does not change the result.
-     - ``make gating-estimate`` prints both savings. Sign-off power and ir, ``make check-ir-sum``.
+     - ``make gating-estimate`` prints both savings. Sign-off power and ir and ``make check-ir-sum`` in run
+       ``record_1_6``: 64.64 mW, summed drops VDD_SW 1.11% and VSS 1.40%. The streaming figure is not
+       measured.

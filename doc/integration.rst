@@ -169,7 +169,7 @@ power, the power at which the grid is analysed. The drops of the two levels add 
 nominal voltage, so the whole budget lies between the pads and the cells. The drop in the package, the
 bumps and the board is outside it, and you must budget it at chip level.
 
-.. list-table:: Static IR drop at streaming power, run release_1_3_record
+.. list-table:: Static IR drop at streaming power, run record_1_6
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -178,27 +178,28 @@ bumps and the board is outside it, and you must budget it at chip level.
      - ``u_sw`` (at most 0.4%)
      - Both levels (at most 2.4%)
    * - VDD
-     - 1.140%
+     - 1.262%
      - not present
-     - 1.140%
+     - 1.262%
    * - VDD_SW
-     - 1.561%
-     - 0.215%
-     - 1.776%
+     - 0.886%
+     - 0.226%
+     - 1.112%
    * - VSS
-     - 1.322%
-     - 0.341%
-     - 1.663%
+     - 1.121%
+     - 0.277%
+     - 1.399%
 
 Each sum adds the unrounded drops of the two sign-off reports, as the project's IR check (``make
-check-ir-sum``) does. The streaming workload draws 74.7 mW at 1.2 GHz and TT in the same run, 31.8 mW of it in
-``u_sw`` on VDD_SW, which the top takes from the partition's own sign-off. Of the total, 31.2 mW is the fixed
-SRAM power of the grade, 3.6 mW for each data bank and 1.2 mW for each page-table macro, which is the
-specification's 3 mW and 1 mW scaled with the clock. The power and the drop are estimates, because the SRAM
-power is a stated figure and because the activity comes from a simulation without cell delays.
+check-ir-sum``) does. The streaming workload draws 64.6 mW at 1.2 GHz and TT in the same run, 22.3 mW of it in
+``u_sw`` on VDD_SW, which the top takes from the partition's own sign-off (release 1.5: 74.6 and 31.8 mW).
+Of the total, 31.2 mW is the fixed SRAM power of the grade, 3.6 mW for each data bank and 1.2 mW for each
+page-table macro, which is the specification's 3 mW and 1 mW scaled with the clock. The power and the drop
+are estimates, because the SRAM power is a stated figure and because the activity comes from a simulation
+without cell delays.
 
-In that run, on release 1.3's die, the top's largest drops on VDD_SW and VSS lie inside ``u_sw``, near (226.7,
-45.4) um (10.9 and 9.3 mV), and that on VDD at a slew buffer at (103.5, 9.5) um (8.0 mV). Every clock root
+In that run the top's largest drops on VDD_SW and VSS lie at ``u_sw``, near (221.5, 45.4) um (6.2 and 7.9 mV),
+and that on VDD at the clock root buffer at (24.4, 15.9) um (8.8 mV). Every clock root
 buffer is placed at least 5.4 um, two strap pitches, from the end of its row. At the end of a row beside an
 SRAM halo the rail is fed from one side only, and the partition's root buffer there dropped 0.602% on VSS
 before it was moved (run record Speed grade at 1.2 GHz).
@@ -263,10 +264,16 @@ The branch into ``u_sw`` passes the domain clock gate, an ICGx4 in SLVT that is 
 the clock and reset pins of ``u_sw``. These pins are in the middle of the partition's west edge, between
 its pins of ports 0 and 1. The top's six SRAM clock pins hang on the tree three levels above the leaf
 buffers, each through its own clock gate. The four SRAMs of ``u_sw`` are clocked from the net of the
-partition's clock pin, each through a BUFx4_ASAP7_75t_SL of its own placed beside the macro, ahead of the
-partition's root buffer. Every SRAM is thus clocked ahead of the flip-flops. About 70% of the flip-flops
-are clocked through one of 117 clock gates (109 at the top, 8 in ``u_sw``), which ``scan_en`` opens in
-shift.
+partition's clock pin, each through its own clock gate (an ICGx4_ASAP7_75t_SL placed beside the macro,
+enabled by the macro's ``ce_in``), ahead of the partition's root buffer. Every SRAM is thus clocked ahead of
+the flip-flops. About 70% of the flip-flops are clocked through one of 117 clock gates (109 at the top, 8 in
+``u_sw``), which ``scan_en`` opens in shift, as it opens the ten SRAM clock gates.
+
+Release 1.6 added the four gates in ``u_sw``. Up to release 1.5 those SRAMs took an edge in every cycle, and
+their timing views charge 1.348 pJ on every edge, so the partition now draws about 9.5 mW less at TT. Each
+gate's clock pin loads the partition's clock pin more than the buffer that it replaced, so the clock pin of
+``u_sw``'s timing views rises from 27.0 to about 32 fF. Drive it as the slice's own tree does, from a clock
+buffer beside the pin.
 
 Neighbouring slices balance to the mean clock arrival at the top's registers, and every port budget of the
 slice counts from that mean (see Port budgets). The tables give the arrivals from the clock pin for each mode

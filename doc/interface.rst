@@ -443,6 +443,10 @@ request. ``sw_pwr_req`` and ``sw_pwr_ack`` form a four-phase handshake. ``sw_pwr
 ``sw_pwr_ack`` is low and falls only while it is high, apart from a core reset, which drops it at once.
 The obligations of the controller are given in the integration notes.
 
+Since release 1.6 each SRAM of banks 4 to 7 is clocked only in cycles in which its bank serves an access, as
+the SRAMs of banks 0 to 3 are, so the current drawn from VDD_SW follows the traffic to the upper pages.
+Nothing that can be seen at the ports or in the registers changed.
+
 The power sequencer reads CTRL and ``sw_pwr_ack`` at each rising edge of ``clk``. Its state is shown in
 ``STATUS.STATE``.
 

@@ -499,21 +499,22 @@ skew over all flip-flops, gated or not.
      - Saved walk requests (44) and fill results (36)
      - A walk grant, and a lane's fill
      - 2
-   * - ``pbuf_bank`` (banks 0 to 3), ``pbuf_walk``
-     - SRAM clock of banks 0 to 3 and both page-table copies
+   * - ``pbuf_bank``, both levels, and ``pbuf_walk``
+     - SRAM clock of every data bank and both page-table copies
      - The macro's ``ce_in``
-     - 6
+     - 10
 
 The translation caches' valid bits, the single-bit marks of the walk and the allocator, and registers that
-load in every cycle stay on the free clock. The SRAMs of ``u_sw`` stay on the free clock as well. Up to
-release 1.5 the partition's own bench checked their pins at every falling edge of the macro's clock, so it
-failed a clock that stops. Its monitor now accepts a macro clock that stops in a cycle without access, so a
-later release can gate these four by their ``ce_in`` as well.
+load in every cycle stay on the free clock. Since release 1.6 the four SRAMs of ``u_sw`` are gated as well.
+Their timing views charge each clock edge whether the macro is enabled or not, so a free macro clock cost
+3.23 mW per macro at TT, and ``ce_in`` is high in only 20 to 34% of cycles.
 
-The SRAM clock pins are taken off the tree while it is built and hung back on, each through a buffer of
-its own (or its clock gate, sized up to an ICGx4 in SLVT), from the net three levels above the leaf
-buffers at the top and from the net of the clock port in ``u_sw``, ahead of its root buffer. This clocks
-the SRAMs ahead of the flip-flops, which meets their 50 ps hold with few delay cells.
+The SRAM clock pins are taken off the tree while it is built and hung back on, so that the SRAMs are clocked
+ahead of the flip-flops, which meets their 50 ps hold with few delay cells. At the top each is hung from the
+net three levels above the leaf buffers through its clock gate, sized up to an ICGx4 in SLVT. In ``u_sw`` the
+tree has three levels only, so each gate's clock pin is on the net of the clock port, ahead of the root
+buffer, and the gate stands beside the macro's clock pin. That net also carries the wire to the four macros,
+and hung on the root buffer's net that wire made the root buffer the partition's worst point of supply drop.
 
 The plan's pre-placed trunk on M6 and M7, with the tree builder below a tap for each region, was built
 and not kept. The builder does not balance the trees below separate taps against each other, which left
@@ -638,11 +639,10 @@ Grant bit ``bank_grant_q[4 * (b - 4) + k]`` high in one cycle makes bank ``b`` t
 fields at the next edge, and the SRAM is enabled only in the cycle after a grant. Three edges after the
 grant, ``p<k>_return_data`` shows the bank's output register. That register is loaded only in the cycle
 after a read, so for a write grant it still holds the bank's last read line. A port that no bank owns in
-that cycle returns zero. In a cycle without an access the SRAM's ``ce_in`` is low, and its other input pins
-keep the last access's values. The macro's clock may stop in such a cycle, as the gated clocks of banks 0 to 3 do, and the
-output register holds its line whether the clock runs or not. The bench of ``pbuf_sw`` alone checks all of
-this in every cycle: the pins at every rising edge of the macro's clock, an edge for every access, at most
-one edge in a cycle, and the return data.
+that cycle returns zero. In a cycle without an access the SRAM's ``ce_in`` is low, its other input pins
+keep the last access's values, its clock stops and the output register holds its line. The bench of
+``pbuf_sw`` alone checks all of this in every cycle: the pins at every rising edge of the macro's clock,
+exactly one edge for each access and none in other cycles, and the return data.
 
 Port budgets
 ~~~~~~~~~~~~
