@@ -326,7 +326,9 @@ one for its branch to the west and one for its branch to the east, and the route
 their M1 enclosures with two 8 nm patches. The router does not know the
 deck's rule. Release 1.5's spare stage moves spares away from such patches on their ties, but these lie on
 the design's own nets, and the top has 5,796 M1 patches. Run ``run10``, whose top differs from the clock tree
-stage on, has the first marker again and another at (107.98, 65.48). The item stands in ``tb/pending``, so the
+stage on, has the first marker again and another at (107.98, 65.48). A second draw of the top's windows
+(``signoff run --only drc --seed 2`` on run ``record_1_6``'s build) found the first marker again and no
+other. The item stands in ``tb/pending``, so the
 top's sign-off ends SIGNOFF OPEN until it is mended, and release 1.6 is not declared.
 
 Not met or not checked
