@@ -328,7 +328,9 @@ deck's rule. Release 1.5's spare stage moves spares away from such patches on th
 the design's own nets, and the top has 5,796 M1 patches. Run ``run10``, whose top differs from the clock tree
 stage on, has the first marker again and another at (107.98, 65.48). A second draw of the top's windows
 (``signoff run --only drc --seed 2`` on run ``record_1_6``'s build) found the first marker again and no
-other. The item stands in ``tb/pending``, so the
+other. With the three patches at the two markers taken out of a copy of the final DEF (run ``drcfix``),
+sign-off's routing check failed on M1 spacing at both places, so the patches close a notch that the router
+must fill, and the fix has to keep the router from landing two vias that close on one pin. The item stands in ``tb/pending``, so the
 top's sign-off ends SIGNOFF OPEN until it is mended, and release 1.6 is not declared.
 
 Not met or not checked
