@@ -26,11 +26,12 @@ CHECK_SIM_SOURCES := checks/sram_models.sv $(CHECK_MODELS) checks/power_model.sv
 .PHONY: check-clamps-broken check-isolation-broken check-reset-x-broken check-scan-shift-broken check-slvt-broken
 .PHONY: check-flat-timing check-clock-tree check-ir-sum check-outline
 .PHONY: check-flat-timing-broken check-clock-tree-broken check-ir-sum-broken check-outline-broken
+.PHONY: check-contact-width check-contact-width-broken
 
 checks: check-clamps check-clamps-flat check-isolation check-reset-x check-scan-shift check-slvt \
-  check-flat-timing check-clock-tree check-ir-sum check-outline
+  check-flat-timing check-clock-tree check-ir-sum check-outline check-contact-width
 checks-broken: check-clamps-broken check-isolation-broken check-reset-x-broken check-scan-shift-broken check-slvt-broken \
-  check-flat-timing-broken check-clock-tree-broken check-ir-sum-broken check-outline-broken
+  check-flat-timing-broken check-clock-tree-broken check-ir-sum-broken check-outline-broken check-contact-width-broken
 
 # Run a simulation check and demand its verdict
 # 1: check, 2: testbench, 3: netlists, 4: plusargs
@@ -254,3 +255,26 @@ check-outline-earlier:
 	  DEF_FILE=$(OUTLINE_EARLIER_BUILD)/eco2/layout/final.def \
 	  PARTITION_DEF_FILE=$(OUTLINE_EARLIER_BUILD)/layout/pbuf_sw/final.def \
 	  PARTITION_LEF=$(OUTLINE_EARLIER_BUILD)/layout/pbuf_sw/pbuf_sw.lef $(CHECK_LAYOUT_READER) checks/outline.tcl,FAIL: utilization)
+
+# Cell contacts with M1 beside all four sides, over the whole of both levels' final layouts
+# The deck's contact rule (V0.M1.AUX.3) is one that the router does not know, and sign-off's deck runs
+# on a sample of the die's windows.
+CHECK_SW_GDS ?= $(BUILD)/layout/pbuf_sw/final.gds
+CHECK_TOP_GDS ?= $(BUILD)/layout/jessamine_pbuf/final.gds
+CHECK_CELL_LEFS := $(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CHECK_LAYOUT_PYTHON := $(or $(PYTHON_EXE),python3)
+CONTACT_WIDTH = $(CHECK_LAYOUT_PYTHON) checks/contact_width.py $(1) --top $(2) $(3) \
+  $(foreach lef,$(CHECK_CELL_LEFS),--lef $(lef))
+
+check-contact-width:
+	@mkdir -p $(CHECK_DIR)/contact_width
+	$(call CONTACT_WIDTH,$(CHECK_SW_GDS),pbuf_sw,--def $(CHECK_SW_DEF) --report $(CHECK_DIR)/contact_width/pbuf_sw.rpt)
+	$(call CONTACT_WIDTH,$(CHECK_TOP_GDS),jessamine_pbuf,--def $(CHECK_TOP_DEF) \
+	  --report $(CHECK_DIR)/contact_width/jessamine_pbuf.rpt)
+
+# Draw M1 round one contact of the partition's layout
+check-contact-width-broken:
+	@mkdir -p $(CHECK_DIR)/broken
+	$(CHECK_LAYOUT_PYTHON) checks/break_contact.py $(CHECK_SW_GDS) $(CHECK_DIR)/broken/contact.gds --top pbuf_sw \
+	  --near 24.3,44.0
+	$(call check_broken,contact_width,contact,$(call CONTACT_WIDTH,$(CHECK_DIR)/broken/contact.gds,pbuf_sw,),^contact .[0-9])
