@@ -1,7 +1,7 @@
 # Final stage
 
 source [file join [file dirname [info script]] load.tcl]
-load_stage spares
+load_stage contacts
 
 # Fill the rows
 # Decap cells are left out, because placed among routed wires they can break

@@ -95,8 +95,16 @@ $(STAMP_DIR)/spares_$(1).sum: FORCE | $(LAYOUT_DIR)/$(1)/eco.def
 $(LAYOUT_DIR)/$(1)/spares.def: $(STAMP_DIR)/spares_$(1).sum
 	$$(call run_stage,$(1),flow/spares.tcl,spares)
 
-$(STAMP_DIR)/final_$(1).sum: FORCE | $(LAYOUT_DIR)/$(1)/spares.def
-	$$(call write_stamp,$(LAYOUT_DIR)/$(1)/spares.def $(FLOW_COMMON) flow/final.tcl)
+# Cells whose contacts the router covered with M1 on all four sides are mirrored or moved, and their nets routed again.
+$(STAMP_DIR)/contacts_$(1).sum: FORCE | $(LAYOUT_DIR)/$(1)/spares.def
+	$$(call write_stamp,$(LAYOUT_DIR)/$(1)/spares.def $(FLOW_COMMON) flow/contacts.tcl flow/gds.py \
+	  checks/contact_width.py $(LAYOUT_HOOKS)/route_check.tcl $($(1)_BLOCK_LEFS))
+
+$(LAYOUT_DIR)/$(1)/contacts.def: $(STAMP_DIR)/contacts_$(1).sum
+	$$(call run_stage,$(1),flow/contacts.tcl,contacts)
+
+$(STAMP_DIR)/final_$(1).sum: FORCE | $(LAYOUT_DIR)/$(1)/contacts.def
+	$$(call write_stamp,$(LAYOUT_DIR)/$(1)/contacts.def $(FLOW_COMMON) flow/final.tcl)
 
 $(LAYOUT_DIR)/$(1)/final.def: $(STAMP_DIR)/final_$(1).sum
 	$$(call run_stage,$(1),flow/final.tcl,final)
@@ -117,7 +125,7 @@ $(LAYOUT_DIR)/$(1)/%.png: $(LAYOUT_DIR)/$(1)/%.def flow/picture.tcl
 	LEVEL=$(1) BUILD_DIR=$(LAYOUT_DIR)/$(1) DEF_FILE=$$< IMAGE_FILE=$$@ IMAGE_WIDTH=1000 \
 	  BLOCK_LEFS="$($(1)_BLOCK_LEFS)" QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/picture.tcl
 
-.PHONY: floorplan-$(1) place-$(1) cts-$(1) held-$(1) route-$(1) eco-$(1) spares-$(1) final-$(1) check-$(1)
+.PHONY: floorplan-$(1) place-$(1) cts-$(1) held-$(1) route-$(1) eco-$(1) spares-$(1) contacts-$(1) final-$(1) check-$(1)
 floorplan-$(1): $(LAYOUT_DIR)/$(1)/floorplan.def
 place-$(1): $(LAYOUT_DIR)/$(1)/placed.def
 cts-$(1): $(LAYOUT_DIR)/$(1)/cts.def
@@ -125,6 +133,7 @@ held-$(1): $(LAYOUT_DIR)/$(1)/held.def
 route-$(1): $(LAYOUT_DIR)/$(1)/routed.def
 eco-$(1): $(LAYOUT_DIR)/$(1)/eco.def
 spares-$(1): $(LAYOUT_DIR)/$(1)/spares.def
+contacts-$(1): $(LAYOUT_DIR)/$(1)/contacts.def
 final-$(1): $(LAYOUT_DIR)/$(1)/final.def $(LAYOUT_DIR)/$(1)/final.gds
 
 check-$(1): $(LAYOUT_DIR)/$(1)/placed.def $(LAYOUT_DIR)/pbuf_sw/placed.def
