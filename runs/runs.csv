@@ -82,3 +82,6 @@ run9_top,jessamine_pbuf,signoff slack and power,31.8,0.0,8.2,,,,,sram_gating.rst
 run10_top,jessamine_pbuf,signoff slack power and drc,46.1,0.0,8.8,0,2,,,sram_gating.rst
 record_1_6_sw,pbuf_sw,signoff,39.7,0.0,8.9,0,0,949,6505,sram_gating.rst
 record_1_6_top,jessamine_pbuf,signoff (drc failed),31.8,0.0,8.2,0,2,5971,34093,sram_gating.rst
+contacts_1_6_top,jessamine_pbuf,contact stage; signoff slack power ir clocks and drc,31.8,0.0,8.2,0,0,,,sram_gating.rst
+record_1_6b_sw,pbuf_sw,signoff,39.7,0.0,8.9,0,0,949,6505,sram_gating.rst
+record_1_6b_top,jessamine_pbuf,signoff,31.8,0.0,8.2,0,0,5971,34093,sram_gating.rst

@@ -29,8 +29,8 @@ jessamine_pbuf_1g2,exceptions,19
 jessamine_pbuf_1g2,hold_slack_ns,0.008198
 jessamine_pbuf_1g2,max_delays_ns,0.8333
 jessamine_pbuf_1g2,period_ns,0.8333
-jessamine_pbuf_1g2,power_mw,64.6435
-jessamine_pbuf_1g2,setup_slack_ns,0.031778
+jessamine_pbuf_1g2,power_mw,64.6436
+jessamine_pbuf_1g2,setup_slack_ns,0.031772
 jessamine_pbuf_1g2,synth_cells,24699
 jessamine_pbuf_1g2,timed_endpoints,56927
 jessamine_pbuf_1g2,wire_length_um,483226

@@ -15,7 +15,9 @@ The estimate is run ``gating_estimate`` on release 1.5's build (``runs/gated_sra
 are run ``record_1_6``, ``make signoff SIGNOFF_FLAGS=--record`` from a clean checkout of commit 48fc06c with
 an empty ``build/``. It gave SIGNOFF PASS for ``pbuf_sw_1g2`` and failed the top's sign-off on DRC alone (see
 Sign-off lines), so ``make signoff`` stopped there. The project's checks, the equivalence runs, the gate
-mutants, the spare checks and the read-back of the hand-off views were then run on the same build.
+mutants, the spare checks and the read-back of the hand-off views were then run on the same build. Run
+``record_1_6b`` (see Contacts under the router's patches) mended that DRC fault and gave the same figures,
+but for the top's setup slack (+31.772 against +31.778 ps).
 
 .. list-table:: Release 1.5, the estimate and run ``record_1_6``
    :header-rows: 1
@@ -231,6 +233,18 @@ Runs
      - +46.1 / +8.8
      - 22.30
      - 65.02
+   * - ``contacts_1_6``
+     - Contact stage on a copy of ``record_1_6``'s build (sign-off's ``drc`` run on the top too)
+     - +39.7 / +8.9
+     - +31.8 / +8.2
+     - 22.30
+     - 64.64
+   * - ``record_1_6b``
+     - ``make signoff SIGNOFF_FLAGS=--record`` at e0e24d7 on ``contacts_1_6``'s build
+     - +39.7 / +8.9
+     - +31.8 / +8.2
+     - 22.30
+     - 64.64
 
 Clock tree
 ----------
@@ -330,19 +344,55 @@ stage on, has the first marker again and another at (107.98, 65.48). A second dr
 (``signoff run --only drc --seed 2`` on run ``record_1_6``'s build) found the first marker again and no
 other. With the three patches at the two markers taken out of a copy of the final DEF (run ``drcfix``),
 sign-off's routing check failed on M1 spacing at both places, so the patches close a notch that the router
-must fill, and the fix has to keep the router from landing two vias that close on one pin. The item stands in ``tb/pending``, so the
-top's sign-off ends SIGNOFF OPEN until it is mended, and release 1.6 is not declared.
+must fill.
+
+Contacts under the router's patches
+-----------------------------------
+
+Each of the two places is a cell contact (V0) with M1 beside all four of its sides, so that no M1 edge meets
+the contact, where the deck wants the metal exactly as wide as the contact across the metal's length. The
+project's check ``checks/contact_width.py`` (``make check-contact-width``) flattens V0 and M1 of a final GDS
+and lists every such contact over the whole die, not a sample. On run ``record_1_6``'s layouts it found 2
+of the top's 1,979,608 contacts, exactly the two that sign-off's deck marked, (129.465, 74.115) in XOR2x2
+``_29665_`` and (125.901, 68.175) in XNOR2x2 ``_28362_``, and 0 of the partition's 296,699. A first form of
+the check, which counted M1 beside two adjacent sides, listed 414 contacts at the top, most of them beside
+via enclosures that leave part of a side bare, and was dropped for the four-side form. ``make
+check-contact-width-broken`` draws M1 round one contact of the partition's layout and fails, as it must.
+
+A contact stage (``flow/contacts.tcl``) now runs between the spare stage and the final stage. It streams
+the layout with the drawn cells, runs the check, mirrors each cell that holds such a contact in its row
+(the kit's cells are symmetric about their vertical axis, so the footprint stays and the pins move under
+other tracks), and routes that cell's nets again with every other net held, as the spare stage does. A
+cell found a second time would move to the nearest free sites of its row. In run ``contacts_1_6``, on a
+copy of run ``record_1_6``'s build, the partition had no such contact and its final DEF came out
+byte-equal to run ``record_1_6``'s. At the top, round 1 mirrored ``_29665_`` and ``_28362_`` and routed
+their 6 nets again, the router's check was clean, and round 2 found no contact. Setup moved from +31.778 to
++31.772 ps and the power from 64.6435 to 64.6436 mW. Sign-off's ``drc`` then passed every rule item.
+
+Run ``record_1_6b`` is ``make signoff SIGNOFF_FLAGS=--record`` at commit e0e24d7 in that build folder, where
+only the contact stage and the stages after it ran again; every input of the earlier stages is that of
+commit 48fc06c, from which run ``record_1_6`` built the folder clean. Its sign-off lines:
+
+::
+
+   PASS  drc          3 of 3 items passed, 122 s
+   SIGNOFF PASS pbuf_sw_1g2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   PASS  drc          3 of 3 items passed, 449 s
+   figures: ... power_mw=64.644 period_ns=0.8333 setup_slack_ns=0.031772 hold_slack_ns=0.008198 ...
+   SIGNOFF PASS jessamine_pbuf_1g2: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+The pending row of the two markers is gone from ``tb/pending``; sign-off asks for a row with nothing under it
+to be removed.
 
 Not met or not checked
 ----------------------
 
-- The top's sign-off fails on two DRC markers of rule V0.M1.AUX.3 (Sign-off lines), so the design is not
-  signed off and no release run was made. The row in ``tb/pending`` keeps it open.
 - Hold buffers in front of the partition's SRAM inputs: 31 against release 1.5's 22. Three places of the
   gate were tried: beside the macro (31), beside the clock port (136) and behind one shared BUFx4 (run
   ``e2``, which stopped before sign-off). The cause is R10.1: the partition's own timing drives its clock
   pin from a BUFx2, and the four gates' pins slow that edge. The same slower edge doubled the port hold
-  stage's input buffers (365 against 177, 0.75 against 0.34 mW).
+  stage's input buffers (365 against 177, 0.75 against 0.34 mW). The target stands as the project's own row
+  in ``tb/pending``, with its best figure and cause.
 - The top's setup is +31.8 ps, 1.8 ps above the release's +30 ps, because the power recovery gives back the
   slack above 20 ps in the flow's view. Run ``run10``, with the recovery at the clock tree stage, kept +46.1
   ps at 65.02 mW but was not signed off in full.
@@ -352,7 +402,8 @@ Not met or not checked
   ps, is not mended.
 - The partition's supply drops lie above the estimate's range (VDD_SW 0.226%, VSS 0.277%), within the 0.4%
   limit.
-- Sign-off's DRC draws 80 of the top's 400 windows and 36 of the partition's 110; no other draw was run.
+- Sign-off's DRC draws 80 of the top's 400 windows and 36 of the partition's 110; one other draw (seed 2)
+  was run on run ``record_1_6``'s top only. The contact check covers the whole die, for its one rule.
   The SRAMs are black boxes at DRC and LVS, and their timing and power views are typical only, so every
   power figure and every path through a macro is an estimate.
 - The partition's gated netlist was simulated only by sign-off's gatesim and the project's checks; the
