@@ -905,7 +905,10 @@ These figures rest on the typical-only SRAM views, which the specification marks
   1.2 mW for each page-table macro, the specification's 3 mW and 1 mW scaled with the clock.
 
 The DRC deck ran on a sample of windows, 84 of the top's 416 and 36 of the 110 of ``u_sw`` in run
-``release_1_3_record``, and found no fault outside the rules that stock blocks break too. The SRAM macros are
+``release_1_3_record`` and 80 of the top's 400 in release 1.6's runs, and found no fault outside the rules
+that stock blocks break too, but for two contacts under M1 that the router had widened on all four sides in
+release 1.6's first record run. Since release 1.6 the flow mirrors the cells that hold such contacts, and
+the project's contact check covers both whole dies for that one rule (``runs/sram_gating.rst``). The SRAM macros are
 black boxes at DRC and LVS, and LVS traces the metal to the cells' pins without extracting devices, because
 the kit has no LVS deck. The kit has no antenna rules either, so antennas were not checked.
 

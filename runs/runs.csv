@@ -85,3 +85,5 @@ record_1_6_top,jessamine_pbuf,signoff (drc failed),31.8,0.0,8.2,0,2,5971,34093,s
 contacts_1_6_top,jessamine_pbuf,contact stage; signoff slack power ir clocks and drc,31.8,0.0,8.2,0,0,,,sram_gating.rst
 record_1_6b_sw,pbuf_sw,signoff,39.7,0.0,8.9,0,0,949,6505,sram_gating.rst
 record_1_6b_top,jessamine_pbuf,signoff,31.8,0.0,8.2,0,0,5971,34093,sram_gating.rst
+release_1_6_sw,pbuf_sw,signoff --release,39.7,0.0,8.9,0,0,949,6505,sram_gating.rst
+release_1_6_top,jessamine_pbuf,signoff --release,31.8,0.0,8.2,0,0,5971,34093,sram_gating.rst

@@ -384,6 +384,20 @@ commit 48fc06c, from which run ``record_1_6`` built the folder clean. Its sign-o
 The pending row of the two markers is gone from ``tb/pending``; sign-off asks for a row with nothing under it
 to be removed.
 
+Release run
+-----------
+
+Run ``release_1_6`` is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit 02356a3
+with an empty ``build/`` (62 minutes). The contact stage mirrored the same two cells, and the run's lines:
+
+::
+
+   SIGNOFF PASS pbuf_sw_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS jessamine_pbuf_1g2: 31 passed; not applicable: frozen, antenna, rebuilt
+
+Its figure lines and the flat timing table are equal to run ``record_1_6b``'s, the project's checks and the
+other runs of ``make signoff`` passed, and its layout pictures are equal to the committed ones.
+
 Not met or not checked
 ----------------------
 
