@@ -87,3 +87,6 @@ record_1_6b_sw,pbuf_sw,signoff,39.7,0.0,8.9,0,0,949,6505,sram_gating.rst
 record_1_6b_top,jessamine_pbuf,signoff,31.8,0.0,8.2,0,0,5971,34093,sram_gating.rst
 release_1_6_sw,pbuf_sw,signoff --release,39.7,0.0,8.9,0,0,949,6505,sram_gating.rst
 release_1_6_top,jessamine_pbuf,signoff --release,31.8,0.0,8.2,0,0,5971,34093,sram_gating.rst
+drc_1_6_s2_top,jessamine_pbuf,signoff drc seed 2 on release_1_6,,,,,0,,,sram_gating.rst
+drc_1_6_s3_top,jessamine_pbuf,signoff drc seed 3 on release_1_6,,,,,0,,,sram_gating.rst
+drc_1_6_s2_sw,pbuf_sw,signoff drc seed 2 on release_1_6,,,,,0,,,sram_gating.rst

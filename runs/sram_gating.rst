@@ -416,8 +416,11 @@ Not met or not checked
   ps, is not mended.
 - The partition's supply drops lie above the estimate's range (VDD_SW 0.226%, VSS 0.277%), within the 0.4%
   limit.
-- Sign-off's DRC draws 80 of the top's 400 windows and 36 of the partition's 110; one other draw (seed 2)
-  was run on run ``record_1_6``'s top only. The contact check covers the whole die, for its one rule.
+- Sign-off's DRC draws 80 of the top's 400 windows and 36 of the partition's 110. Other draws: seed 2 on
+  run ``record_1_6``'s top (the first marker again), and on run ``release_1_6``'s build seeds 2 and 3 at the
+  top and seed 2 at the partition (``signoff run --only drc --seed N``), which passed every rule item. The
+  draws can overlap, so most windows were still never checked. The contact check covers the whole die, for
+  its one rule.
   The SRAMs are black boxes at DRC and LVS, and their timing and power views are typical only, so every
   power figure and every path through a macro is an estimate.
 - The partition's gated netlist was simulated only by sign-off's gatesim and the project's checks; the
