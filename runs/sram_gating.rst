@@ -396,7 +396,10 @@ with an empty ``build/`` (62 minutes). The contact stage mirrored the same two c
    SIGNOFF PASS jessamine_pbuf_1g2: 31 passed; not applicable: frozen, antenna, rebuilt
 
 Its figure lines and the flat timing table are equal to run ``record_1_6b``'s, the project's checks and the
-other runs of ``make signoff`` passed, and its layout pictures are equal to the committed ones.
+other runs of ``make signoff`` passed, and its layout pictures are equal to the committed ones. ``make
+checks-broken`` on that build then showed each of the project's checks failing on its broken input, the
+contact check included. CI from a clean clone: 15 passed, 0 failed in 597 s at 02356a3 and in 600 s at
+9bdbf40.
 
 Not met or not checked
 ----------------------
