@@ -173,7 +173,8 @@ request per cycle.
 
 ``req_ready`` is low while the core reset or the page-table clear that follows it is in progress, and while
 the port's request queue has no free entry. The queue holds 6 requests (``QUEUE_DEPTH`` in the parameter
-package).
+package). The T stage is a register of its own, so a port whose request at T is held accepts
+``QUEUE_DEPTH`` more before ``req_ready`` falls, ``QUEUE_DEPTH`` + 1 in all (7 at depth 6).
 
 The virtual line is named by ``req_context`` and ``req_offset``. The virtual page is ``req_offset[9:4]``
 (64 pages of 256 bytes per context) and the line within it is ``req_offset[3:0]`` (16 lines of 16 bytes).
@@ -230,10 +231,12 @@ responses to writes and frees and responses with a nonzero status. ``rsp_status`
 A read that hits in the port's translation cache and meets no other port at its bank is answered with
 fixed latency. If it is accepted at edge 0, the response register is loaded at edge 6, and ``rsp_valid``
 is high in the cycle after edge 6. A write that hits, a status-3 answer after a hit, a reserved opcode and a
-free take the same time, unless the free finds the free queue full. A request that
-loses arbitration for its bank waits one cycle for each loss, and at most 3 cycles, because the bank
-arbiters are round robin. A translation miss adds the page walk, planned at 4 to 5 cycles. No upper bound
-is given for a miss, because a miss can wait for pending frees and for other walks.
+free take the same time, unless the free finds the free queue full. The free queue takes one free a
+cycle, round robin over the ports, so a free also waits one cycle for each free of another port taken
+before it. A request that loses arbitration for its bank waits one cycle for each loss, and at most 3
+cycles, because the bank arbiters are round robin. Without contention a read or first write that misses
+in the translation cache is answered 9 cycles after acceptance, 3 more than a hit. No upper bound is given
+for a miss, because a miss can wait for pending frees and for other walks.
 
 Translation cache
 ~~~~~~~~~~~~~~~~~
@@ -378,7 +381,9 @@ until it returns to the bitmap.
 The counters are 32 bits wide and wrap. A counter is incremented at the second rising edge of ``clk``
 after its event, which is the edge that accepts a request for ACCEPT, the edge at which a walk is handed to
 the walk pipeline for MISS, and the allocator's status-2 decision for NOFREE. MISS also counts a walk that
-is sent again after a shootdown cancelled the port's translation. A write loads a counter, byte by byte
+is sent again after a shootdown cancelled the port's translation. A walk that the walk pipeline replays
+(rule 1 of the specification), or retries after it has waited for a free page, is not counted again. A
+write loads a counter, byte by byte
 as ``pstrb`` selects. If a write and an increment of the same counter fall on the same edge, the write wins
 and that event is not counted.
 
@@ -440,7 +445,9 @@ Power handshake
 
 Banks 4 to 7 (physical pages 64 to 127) are powered from VDD_SW, which the power controller switches on
 request. ``sw_pwr_req`` and ``sw_pwr_ack`` form a four-phase handshake. ``sw_pwr_req`` rises only while
-``sw_pwr_ack`` is low and falls only while it is high, apart from a core reset, which drops it at once.
+``sw_pwr_ack`` is low and falls only while it is high, apart from two cases. A core reset drops it at once,
+and an ack that falls while the request is high (a fault) in RESET, ON, DRAIN or ISOLATED drops it at the
+edge at which the sequencer sees ack low.
 The obligations of the controller are given in the integration notes.
 
 Since release 1.6 each SRAM of banks 4 to 7 is clocked only in cycles in which its bank serves an access, as
@@ -484,7 +491,8 @@ The power sequencer reads CTRL and ``sw_pwr_ack`` at each rising edge of ``clk``
 
 In RESET, ON, DRAIN and ISOLATED, an ack seen low sends the sequencer to DOWN at once, whatever CTRL holds.
 The clamps close one edge after the edge at which the sequencer saw ack low, because their enable is held in
-a register beside them.
+a register beside them. An upper read whose response register loads after the clamps have closed returns
+zero with status 0. Its line is lost with the rail.
 
 The outputs of the sequencer are summarized below. An upper access is a read or write of physical pages 64
 to 127. The domain is usable only in ON. The clamps stay open through DRAIN so that the read data of upper
@@ -610,7 +618,8 @@ A first write takes a page of the enabled halves as the allocation rules of the 
 the only free pages are in quarantine, the write waits for them. Before it answers status 2, a first
 write waits until every free posted before it has been applied and has left quarantine, and tries again.
 Status 2 is given only when no enabled half then has a free page. If a port frees a page and then
-first-writes a new one, the write therefore does not get status 2 for lack of that page.
+first-writes a new one, the write therefore does not get status 2 for lack of that page, unless a first
+write of another port takes it first. The order among first writes that wait for a page is free.
 
 An APB write and the power sequencer
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -175,8 +175,9 @@ finds no free page, and an upper access while the switched domain is not usable)
 and pass G to R as empty slots. Their responses therefore stay in request order.
 
 On a miss the T stage holds the request and sends a walk. A valid entry refills the cache, and T looks up
-again. The planned miss penalty is 4 to 5 cycles. Without contention the fill reaches the port 2 cycles
-after the miss is found, and the translated access leaves T 3 cycles after the miss. A first write costs no more than a miss, because the
+again. Without contention the fill reaches the port 2 cycles after the miss is found, and the translated
+access leaves T 3 cycles after the miss, so a read or first write that misses is answered 9 cycles after
+acceptance, 3 more than a hit. A first write costs no more than a miss, because the
 allocator maps a page in the cycle in which the walk reads the invalid entry, as described below.
 
 Two registers have copies so that the lookup meets 1.2 GHz. Each port's one-hot queue head pointer has a
@@ -187,7 +188,8 @@ its T register. Every copy loads its original's next value under the same clock,
 holds the original's value in every cycle in which it is read. No stage moves.
 
 A free is posted. The port hands it to the allocator's free queue, answers it with status 0 in its normal
-slot and goes on. A full free queue holds the port at T.
+slot and goes on. A full free queue holds the port at T. The free queue takes one free a cycle, round
+robin over the ports, so a free also waits at T one cycle for each free of another port taken before it.
 
 Throughput
 ~~~~~~~~~~
@@ -239,11 +241,12 @@ Rule 4, quarantine
    and the grant) and took 3 edges to M.
 
 Rule 5, allocation
-   Allocation alternates between the halves when both are enabled. It takes the lowest free page of the
-   chosen half, or of the other half when the chosen one has none. The upper half is enabled only while
-   the switched domain is usable. The allocator keeps one free page of each half picked in advance, and it
-   maps that page in the cycle in which the walk reads the invalid entry. The requester is refilled from
-   the update with status 0 and is not replayed.
+   Allocation alternates between the halves when both are enabled. After a core reset the first allocation
+   prefers the lower half, and each allocation then prefers the half other than that of the page allocated
+   before it. It takes the lowest free page of the chosen half, or of the other half when the chosen one
+   has none. The upper half is enabled only while the switched domain is usable. The allocator keeps one
+   free page of each half picked in advance, and it maps that page in the cycle in which the walk reads the
+   invalid entry. The requester is refilled from the update with status 0 and is not replayed.
 
 Two decisions complete these rules.
 
@@ -272,7 +275,9 @@ The power sequencer runs on ``clk``. Its states, the outputs in each state and t
 given in the jessamine-pbuf interface document (section Power handshake). The design follows four rules.
 
 - The handshake is four-phase. The request rises only while ack is low and falls only while ack is high,
-  and the sequencer waits for ack to follow before it moves on. The request falls only from ISOLATED.
+  and the sequencer waits for ack to follow before it moves on. The request falls only from ISOLATED,
+  apart from an ack that falls while the request is high (a fault) in RESET, ON, DRAIN or ISOLATED. The
+  sequencer then goes to DOWN, and the request falls, with ack low, at the edge at which it sees ack low.
 - The domain is usable only in ON, which is reached only through the power-up sequence (ack high, then 8
   cycles of domain reset with the clock running) or from ISOLATED with the rail still on. Upper allocation
   and new upper accesses need ON.
@@ -285,8 +290,9 @@ given in the jessamine-pbuf interface document (section Power handshake). The de
 A core reset drops ``sw_pwr_req`` at once, closes the clamps and stops the domain clock. After the reset
 the sequencer starts in DOWN and waits for ack low, and since CTRL resets to POWER set and ISOLATE clear,
 it then powers the domain up and opens it by itself. A core reset thus power-cycles VDD_SW, and the upper
-banks lose their contents. This is the one case in which the request can fall while ack is low, and the
-power controller must complete the drop before it answers a new request.
+banks lose their contents. This and an ack fault (ack falling while the request is high in RESET, ON, DRAIN
+or ISOLATED) are the two cases in which the request can fall while ack is low, and the power controller
+must complete the drop before it answers a new request.
 
 In test mode ``sw_pwr_req`` is forced high after its flip-flop, the domain clock gate is forced on through
 its test pin, and the clamp enable follows ``sw_pwr_ack`` in place of its register. Scan shift starts with
