@@ -43,11 +43,16 @@ set -- $(3); while [ $$# -gt 0 ]; do \
   shift 2; done
 endef
 
-.PHONY: rtl-equiv rtl-equiv-broken
+.PHONY: rtl-equiv rtl-equiv-broken rtl-equiv-top rtl-equiv-top-broken
 
-# Prove this tree equal to release 1.5 at both levels
+# Prove the partition equal to release 1.5
 rtl-equiv: $(RTL_EQUIV_REFERENCES)
 	$(call rtl_equiv_level,pbuf_sw,designs/pbuf_sw.json,$(RTL_EQUIV_GOLDEN_1_5),.,$(RTL_EQUIV_DIR)/pbuf_sw_1_5)
+
+# Prove the top equal to release 1.5
+# Release 1.7 changed the top's function (NOFREE, req_ready and pready), so this proof holds only up to the
+# commit of release 1.6 and make signoff no longer runs it.
+rtl-equiv-top: $(RTL_EQUIV_REFERENCES)
 	$(call rtl_equiv_level,jessamine_pbuf,design.json,$(RTL_EQUIV_GOLDEN_1_5),.,$(RTL_EQUIV_DIR)/jessamine_pbuf_1_5)
 
 # Expect a broken copy to fail at one point: copy, top, design description, reference, point
@@ -108,16 +113,12 @@ RTL_EQUIV_GATE_ADDRESS_POINT := u_bank5.u_sram.u_macro.ce_in
 RTL_EQUIV_OTHER_GATE_POINT := u_bank5.u_sram.u_macro.ce_in
 
 # Each proof must fail on a copy with one fault, at the named point
-# Bit 5 of the middle grant stage is loaded inverted in pbuf_sw, and ISOLATE is loaded from bit 3 of the write
-# data at the top. Bank 5's SRAM clock gate skips address 0x07 in one copy, and in another bank 5's macro is
-# clocked by bank 4's gate.
+# Bit 5 of the middle grant stage is loaded inverted in pbuf_sw. Bank 5's SRAM clock gate skips address 0x07 in
+# one copy, and in another bank 5's macro is clocked by bank 4's gate.
 rtl-equiv-broken: $(RTL_EQUIV_REFERENCES)
 	$(call rtl_equiv_copy,$(RTL_EQUIV_BROKEN)/owner_1_5)
 	$(call rtl_equiv_edit,$(RTL_EQUIV_BROKEN)/owner_1_5,pbuf_sw.sv,"$(RTL_EQUIV_OWNER_LOAD)" "$(RTL_EQUIV_OWNER_WRONG)")
 	$(call rtl_equiv_expect_failure,$(RTL_EQUIV_BROKEN)/owner_1_5,pbuf_sw,designs/pbuf_sw.json,$(RTL_EQUIV_GOLDEN_1_5),$(RTL_EQUIV_OWNER_POINT))
-	$(call rtl_equiv_copy,$(RTL_EQUIV_BROKEN)/isolate_1_5)
-	$(call rtl_equiv_edit,$(RTL_EQUIV_BROKEN)/isolate_1_5,pbuf_regs.sv,"$(RTL_EQUIV_ISOLATE_LOAD)" "$(RTL_EQUIV_ISOLATE_WRONG)")
-	$(call rtl_equiv_expect_failure,$(RTL_EQUIV_BROKEN)/isolate_1_5,jessamine_pbuf,design.json,$(RTL_EQUIV_GOLDEN_1_5),$(RTL_EQUIV_ISOLATE_POINT))
 	$(call rtl_equiv_copy,$(RTL_EQUIV_BROKEN)/gate_address_1_5)
 	$(call rtl_equiv_edit,$(RTL_EQUIV_BROKEN)/gate_address_1_5,pbuf_sram_256x128.sv,$(RTL_EQUIV_FAULT_EDITS_WRAPPER) "$(RTL_EQUIV_GATE_ENABLE)" "$(RTL_EQUIV_GATE_ADDRESS)")
 	$(call rtl_equiv_edit,$(RTL_EQUIV_BROKEN)/gate_address_1_5,pbuf_bank.sv,$(RTL_EQUIV_FAULT_EDITS_BANK))
@@ -135,3 +136,9 @@ rtl-equiv-broken: $(RTL_EQUIV_REFERENCES)
 	$(call rtl_equiv_expect_proof,$(RTL_EQUIV_BROKEN)/gate_stuck_1_5,pbuf_sw,designs/pbuf_sw.json,$(RTL_EQUIV_GOLDEN_1_5))
 	@echo "rtl_equiv: the copy gate_stuck_1_5 proves equal, as it must, because the macro's chip enable still qualifies every edge"
 	@echo "rtl_equiv: a gate enable stuck high is left to the partition bench, which make gate-mutants runs"
+
+# The top's proof must fail on a copy in which ISOLATE is loaded from bit 3 of the write data
+rtl-equiv-top-broken: $(RTL_EQUIV_REFERENCES)
+	$(call rtl_equiv_copy,$(RTL_EQUIV_BROKEN)/isolate_1_5)
+	$(call rtl_equiv_edit,$(RTL_EQUIV_BROKEN)/isolate_1_5,pbuf_regs.sv,"$(RTL_EQUIV_ISOLATE_LOAD)" "$(RTL_EQUIV_ISOLATE_WRONG)")
+	$(call rtl_equiv_expect_failure,$(RTL_EQUIV_BROKEN)/isolate_1_5,jessamine_pbuf,design.json,$(RTL_EQUIV_GOLDEN_1_5),$(RTL_EQUIV_ISOLATE_POINT))
