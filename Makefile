@@ -159,7 +159,7 @@ CI_FUNCTION := $(SIGNOFF_FUNCTION_CHECKS),coverage,mutants
 CI_STEPS := $(addprefix ci-function-,$(LEVELS)) gate-tests gate-mutants \
   copy-checks copy-checks-broken hold-cases-broken \
   synth views-pbuf_sw place-jessamine_pbuf check-placed-jessamine_pbuf equiv-jessamine_pbuf $(addprefix early-,$(LEVELS)) \
-  layout-ci
+  layout-ci check-chain-end-broken
 
 .PHONY: ci $(addprefix ci-function-,$(LEVELS))
 $(addprefix ci-function-,$(LEVELS)): ci-function-%:

@@ -178,8 +178,30 @@ doc/layout_%.png: $(LAYOUT_DIR)/%/final.png
 	convert $< -colors 32 -strip $@
 
 # Layout part of CI: both levels placed and held to their targets
-.PHONY: layout-ci
+# Floorplan target check on a top whose chain ends on the APB reset synchronizer's first stage
+CHAIN_END_DIR := $(BUILD)/broken/chain_end
+CHAIN_END_FLOP := u_regs.u_apb_reset_sync.stage0_q
+CHAIN_END_RULE := does not end on a synchronizer's first stage
+
+.PHONY: layout-ci check-chain-end-broken
 layout-ci: check-pbuf_sw check-jessamine_pbuf
+
+check-chain-end-broken: $(LAYOUT_DIR)/jessamine_pbuf/placed.def $(LAYOUT_DIR)/pbuf_sw/placed.def
+	@mkdir -p $(CHAIN_END_DIR)
+	LEVEL=jessamine_pbuf BUILD_DIR=$(CHAIN_END_DIR) DEF_FILE=$< BLOCK_LEFS="$(jessamine_pbuf_BLOCK_LEFS)" \
+	  CHAIN_FILE=$(LAYOUT_DIR)/jessamine_pbuf/scan_chains.txt SYNC_FLOP=$(CHAIN_END_FLOP) \
+	  OUT_DEF=$(CHAIN_END_DIR)/placed.def $(OPENROAD) flow/checks/break_chain_end.tcl > $(CHAIN_END_DIR)/break.log 2>&1 \
+	  || { cat $(CHAIN_END_DIR)/break.log; exit 1; }
+	@grep '^moving' $(CHAIN_END_DIR)/break.log
+	@if LEVEL=jessamine_pbuf BUILD_DIR=$(CHAIN_END_DIR) DEF_FILE=$(CHAIN_END_DIR)/placed.def \
+	  BLOCK_LEFS="$(jessamine_pbuf_BLOCK_LEFS)" PARTITION_DEF_FILE=$(LAYOUT_DIR)/pbuf_sw/placed.def \
+	  $(OPENROAD) flow/checks/floorplan_targets.tcl > $(CHAIN_END_DIR)/check.log 2>&1; then \
+	  cat $(CHAIN_END_DIR)/check.log; echo "floorplan_targets: the broken layout passed"; exit 1; fi
+	@grep '^FAIL' $(CHAIN_END_DIR)/check.log || true
+	@if [ "$$(grep -c '^FAIL' $(CHAIN_END_DIR)/check.log)" != 1 ] || \
+	  ! grep -q "^FAIL: chain .* $(CHAIN_END_RULE)" $(CHAIN_END_DIR)/check.log; then \
+	  tail -n 20 $(CHAIN_END_DIR)/check.log; echo "floorplan_targets: the broken layout failed for another reason"; exit 1; fi
+	@echo "floorplan_targets: failed on a chain that ends on $(CHAIN_END_FLOP), as it must"
 
 .PHONY: floorplan place final check
 floorplan: floorplan-pbuf_sw floorplan-jessamine_pbuf

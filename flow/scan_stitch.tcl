@@ -71,8 +71,13 @@ dict for {clock chains} [dict get $scan_chains $level] {
     set members [lrange $flops $first $last]
 
     # Keep a synchronizer's first stage off the end of the chain
-    if {[regexp $synchronizer_pattern [[lindex $members end] getName]]} {
-      set members [concat [lrange $members 0 end-2] [lindex $members end] [lindex $members end-1]]
+    # Two synchronizers can sit side by side, so the last flop that is none moves to the end.
+    set keep [expr {[llength $members] - 1}]
+    while {$keep > 0 && [regexp $synchronizer_pattern [[lindex $members $keep] getName]]} {
+      incr keep -1
+    }
+    if {$keep < [llength $members] - 1} {
+      set members [concat [lreplace $members $keep $keep] [list [lindex $members $keep]]]
     }
 
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]

@@ -46,7 +46,7 @@ set scan_chains [dict create \
   jessamine_pbuf {clk {0 1 2 3 4 5 6 7 8} pclk {9}} \
   pbuf_sw {clk {0 1}}]
 set scan_excluded_pattern {^u_(core|apb)_reset\.}
-set synchronizer_pattern {u_[a-z]+_sync\.stage0_q}
+set synchronizer_pattern {u_[a-z_]+_sync\.stage0_q}
 set scan_stripe_height 10.0
 
 # Placement
