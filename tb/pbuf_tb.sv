@@ -436,6 +436,87 @@ module pbuf_tb;
       fail($sformatf("pready %b while presetn is asserted", pready));
   end
 
+  // Count the rising edges after the last fall and rise of each reset pin, the first edge after a fall being 1
+  int core_fall_edges = -1;
+  int core_rise_edges = -1;
+  int apb_fall_edges = -1;
+  int apb_rise_edges = -1;
+  longint early_transfers [3] = '{0, 0, 0};
+
+  always @(negedge rst_n)
+    if (judge) begin
+      core_fall_edges = 0;
+      core_rise_edges = -1;
+    end
+
+  always @(posedge rst_n)
+    if (core_fall_edges >= 0)
+      core_rise_edges = 0;
+
+  always @(posedge clk) begin
+    if (core_fall_edges >= 0)
+      core_fall_edges++;
+    if (core_rise_edges >= 0)
+      core_rise_edges++;
+  end
+
+  // Check the engine ports from the third clk edge after rst_n falls to the end of the page-table clear
+  // The edge that a sample precedes is the one that takes the transfer, and the response shown follows the edge
+  // before it. The logic sees the reset from the second edge, so the third edge must take nothing.
+  always @(posedge sample) begin
+    if (core_fall_edges >= 0) begin
+      int next_edge;
+      bit cleared;
+      next_edge = core_fall_edges + 1;
+      cleared = core_rise_edges >= CLEAR_CYCLES;
+      if (next_edge <= 2)
+        for (int k = 0; k < 4; k++)
+          if (req_valid[k] === 1'b1 && req_ready[k] === 1'b1)
+            early_transfers[next_edge]++;
+      if (!cleared && next_edge >= 3 && req_ready !== 4'b0000)
+        fail($sformatf("req_ready %b with req_valid %b for clk edge %0d after rst_n fell%s, expected low while the core is in reset",
+                       req_ready, req_valid, next_edge,
+                       core_rise_edges < 0 ? "" : $sformatf(" (edge %0d after it rose)", core_rise_edges + 1)));
+      if (!cleared && core_fall_edges >= 3 && rsp_valid !== 4'b0000)
+        fail($sformatf("rsp_valid %b after clk edge %0d from the fall of rst_n, expected low while the core is in reset",
+                       rsp_valid, core_fall_edges));
+      if (cleared)
+        core_fall_edges = -1;
+    end
+  end
+
+  always @(negedge presetn)
+    if (judge) begin
+      apb_fall_edges = 0;
+      apb_rise_edges = -1;
+    end
+
+  always @(posedge presetn)
+    if (apb_fall_edges >= 0)
+      apb_rise_edges = 0;
+
+  always @(posedge pclk) begin
+    if (apb_fall_edges >= 0)
+      apb_fall_edges++;
+    if (apb_rise_edges >= 0)
+      apb_rise_edges++;
+  end
+
+  // Check pready at each pclk edge from the third after presetn falls to the fourth after it rises
+  always @(negedge pclk) begin
+    #(pclk_period / 4.0);
+    if (apb_fall_edges >= 0) begin
+      int next_edge;
+      next_edge = apb_fall_edges + 1;
+      if (next_edge >= 3 && pready !== 1'b0)
+        fail($sformatf("pready %b for pclk edge %0d after presetn fell%s, expected low while the APB side is in reset",
+                       pready, next_edge,
+                       apb_rise_edges < 0 ? "" : $sformatf(" (edge %0d after it rose)", apb_rise_edges + 1)));
+      if (apb_rise_edges >= 3)
+        apb_fall_edges = -1;
+    end
+  end
+
   // Pages started by each streaming port
   int stream_pages [4] = '{0, 0, 0, 0};
 
@@ -3654,6 +3735,239 @@ module pbuf_tb;
       check_counters();
     endtask
 
+    // First writes of unmapped pages on the ports in the mask, a number of cycles apart, with no page free
+    task automatic nofree_writes(logic [3:0] ports, int spacing, bit same_page);
+      logic [127:0] tokens [$];
+      int order [$];
+      logic [31:0] start_count;
+      logic [31:0] end_count;
+      longint first_accept;
+
+      // Read the count before
+      apb_read(REG_NOFREE, start_count);
+
+      // Start the writes on clk edges, so that the driver sends each at a known edge
+      @(posedge clk);
+      for (int k = 0; k < 4; k++) begin
+        if (!ports[k])
+          continue;
+        if (order.size() > 0)
+          repeat (spacing) @(posedge clk);
+        order.push_back(k);
+        tokens.push_back(random_line());
+        send(k, OP_WRITE, 4'd9, 6'(same_page ? 20 : 20 + k), 4'(k), tokens[$]);
+      end
+
+      // Check that every write was refused at the planned edge
+      foreach (tokens[i]) begin
+        request_t answer;
+        collect(tokens[i], answer);
+        if (i == 0)
+          first_accept = answer.accept;
+        if (answer.status != 2'd2)
+          fail($sformatf("port %0d: first write with no page free answered %0d", order[i], answer.status));
+        if (answer.accept != first_accept + i * spacing)
+          fail($sformatf("port %0d: write accepted %0d cycles after the first, planned %0d", order[i],
+                         answer.accept - first_accept, i * spacing));
+      end
+
+      // Compare the count with the number of status-2 answers
+      apb_read(REG_NOFREE, end_count);
+      $display("cycle %0d: ports %b, %0d cycles apart, %0d pages: NOFREE %0d to %0d", now(), ports, spacing,
+               same_page ? 1 : tokens.size(), start_count, end_count);
+      if (end_count !== start_count + 32'(tokens.size()))
+        fail($sformatf("NOFREE went from %0d to %0d after %0d status-2 answers on ports %b %0d cycles apart, expected %0d",
+                       start_count, end_count, tokens.size(), ports, spacing, start_count + 32'(tokens.size())));
+    endtask
+
+    // Refuse first writes on several ports at one edge and at edges apart, and count them in NOFREE
+    task automatic run_nofree_multi();
+      request_t answers [$];
+      power_on();
+      wait_usable();
+
+      // Map all 128 physical pages with contexts 2 and 3
+      $display("cycle %0d: mapping 128 pages", now());
+      clear_results();
+      for (int i = 0; i < 128; i++)
+        send(i % 4, OP_WRITE, 4'(2 + i / 64), 6'(i % 64), 4'd0, random_line());
+      wait_quiet();
+      for (int k = 0; k < 4; k++) begin
+        take_results(k, answers);
+        foreach (answers[i])
+          if (answers[i].status != 2'd0)
+            fail($sformatf("first write of context %0d page %0d answered %0d", answers[i].context_id,
+                           answers[i].vpage, answers[i].status));
+      end
+      wait_free(0, 0);
+
+      // Two, three and four ports at one edge
+      for (int mask = 3; mask < 16; mask++)
+        if ($countones(mask) >= 2)
+          nofree_writes(4'(mask), 0, 1'b0);
+      nofree_writes(4'b0011, 0, 1'b1);
+      nofree_writes(4'b1111, 0, 1'b1);
+
+      // The same writes on edges apart
+      for (int spacing = 1; spacing <= 3; spacing++) begin
+        nofree_writes(4'b0011, spacing, 1'b0);
+        nofree_writes(4'b1111, spacing, 1'b0);
+      end
+      check_counters();
+    endtask
+
+    // Keep a request on a port: reserved opcodes leave the queue at once, reads of unmapped pages walk and fill it
+    task automatic keep_requests(int port, bit deep, ref bit running);
+      while (running) begin
+        if (stimulus[port].size() < 8) begin
+          if (deep)
+            send(port, OP_READ, 4'd7, 6'($urandom), 4'($urandom), random_line());
+          else
+            send(port, OP_RESERVED, 4'($urandom), 6'($urandom), 4'($urandom), random_line());
+        end else begin
+          @(negedge clk);
+        end
+      end
+    endtask
+
+    // Assert rst_n at a phase of a clk cycle while every port holds a request up
+    task automatic reset_under_requests(real phase, logic [3:0] deep);
+      bit running = 1'b1;
+      longint earlier [3] = early_transfers;
+      int length = 9 + $urandom % 4;
+      fork
+        keep_requests(0, deep[0], running);
+        keep_requests(1, deep[1], running);
+        keep_requests(2, deep[2], running);
+        keep_requests(3, deep[3], running);
+        begin
+          wait_cycles(24 + $urandom % 8);
+          @(posedge clk);
+          #(clk_period * phase);
+          rst_n = 1'b0;
+
+          // Count negative edges, so that rst_n rises where the clear check expects it and stays low 8 cycles
+          repeat (length)
+            @(negedge clk);
+          rst_n = 1'b1;
+          wait_ready();
+          wait_cycles(20);
+          running = 1'b0;
+        end
+      join
+      wait_quiet();
+      $display("cycle %0d: rst_n fell at %.2f of a clk cycle, deep queues on ports %b, transfers at edges 1 and 2 after the fall: %0d %0d",
+               now(), phase, deep, early_transfers[1] - earlier[1], early_transfers[2] - earlier[2]);
+    endtask
+
+    // Sweep the fall of rst_n over a clk cycle with shallow, deep and mixed queues
+    task automatic run_reset_ready();
+      power_on();
+      for (int phase = 0; phase < 10; phase++) begin
+        reset_under_requests((real'(phase) + 0.3) / 10.0, 4'b0000);
+        reset_under_requests((real'(phase) + 0.3) / 10.0, 4'b1111);
+        reset_under_requests((real'(phase) + 0.3) / 10.0, 4'b1010);
+      end
+      $display("cycle %0d: %0d and %0d transfers at the first and second clk edges after rst_n fell", now(),
+               early_transfers[1], early_transfers[2]);
+      check_counters();
+    endtask
+
+    int apb_completed = 0;
+    int apb_abandoned = 0;
+    int apb_writes_kept = 0;
+    int apb_writes_dropped = 0;
+
+    // Run APB accesses back to back: write MISS3, read it back, read ID
+    // After an abandoned write, read MISS3 until a read completes, to see whether the write was applied whole.
+    task automatic apb_back_to_back(ref bit running, ref int completed_count, ref logic [31:0] allowed [$]);
+      int step = 0;
+      while (running) begin
+        logic [31:0] value = $urandom;
+        logic [31:0] answer;
+        logic error;
+        bit completed;
+        int kind = allowed.size() > 1 ? 1 : step % 3;
+        case (kind)
+          0: apb_transfer(1'b1, REG_MISS + 12'h00c, value, 4'hf, answer, error, completed);
+          1: apb_transfer(1'b0, REG_MISS + 12'h00c, 32'h0, 4'h0, answer, error, completed);
+          default: apb_transfer(1'b0, REG_ID, 32'h0, 4'h0, answer, error, completed);
+        endcase
+        if (completed) begin
+          apb_completed++;
+          completed_count++;
+          if (error !== 1'b0)
+            fail($sformatf("APB access %0d answered pslverr %b", kind, error));
+        end else begin
+          apb_abandoned++;
+        end
+
+        // An abandoned write can still have been served, so either value may stand until the next read
+        case (kind)
+          0: begin
+            if (completed)
+              allowed.delete();
+            allowed.push_back(value);
+          end
+          1: if (completed) begin
+            if (!(answer inside {allowed}))
+              fail($sformatf("MISS3 reads %h, expected one of %p", answer, allowed));
+            else if (allowed.size() > 1 && answer === allowed[$])
+              apb_writes_kept++;
+            else if (allowed.size() > 1)
+              apb_writes_dropped++;
+            allowed = '{answer};
+          end
+          default: if (completed && answer !== ID_VALUE)
+            fail($sformatf("ID reads %h, expected %h", answer, ID_VALUE));
+        endcase
+        step++;
+      end
+    endtask
+
+    // Assert presetn at an offset from the setup phase of an access, with accesses kept up before and after
+    task automatic apb_reset_trial(real offset, int length, ref logic [31:0] allowed [$]);
+      bit running = 1'b1;
+      int completed_count = 0;
+      pclk_slip = clk_period * real'($urandom % 10) / 10.0;
+      fork
+        apb_back_to_back(running, completed_count, allowed);
+        begin
+          wait_cycles($urandom % 16);
+          @(posedge psel);
+          #(pclk_period * offset);
+          presetn = 1'b0;
+          #(pclk_period * real'(length));
+          @(negedge pclk);
+          presetn = 1'b1;
+
+          // Stop after two accesses served past the release
+          completed_count = 0;
+          while (completed_count < 2)
+            @(negedge pclk);
+          running = 1'b0;
+        end
+      join
+    endtask
+
+    // Sweep the fall of presetn over every pclk cycle of an access, at five phases of each
+    task automatic run_apb_reset_ready();
+      logic [31:0] allowed [$];
+      logic [31:0] value;
+      power_on();
+      apb_read(REG_MISS + 12'h00c, value);
+      allowed.push_back(value);
+      for (int trial = 0; trial < 40; trial++) begin
+        real phase = trial / 8 == 0 ? 0.1 : trial / 8 == 1 ? 0.3 : trial / 8 == 2 ? 0.6 : trial / 8 == 3 ? 0.8 : 0.9;
+        apb_reset_trial(real'(trial % 8) + phase, 4 + $urandom % 3, allowed);
+        if (trial % 8 == 7)
+          $display("cycle %0d: presetn swept over 8 pclk cycles from the setup phase at %.1f of a cycle", now(), phase);
+      end
+      $display("cycle %0d: %0d APB accesses completed and %0d abandoned, %0d abandoned writes kept and %0d dropped", now(),
+               apb_completed, apb_abandoned, apb_writes_kept, apb_writes_dropped);
+      check_counters();
+    endtask
+
     task automatic finish_run();
       int unsigned total;
       wait_cycles(10);
@@ -3731,6 +4045,9 @@ module pbuf_tb;
       "apb": steps.run_apb();
       "free_race": steps.run_free_race();
       "races": steps.run_races();
+      "nofree_multi": steps.run_nofree_multi();
+      "reset_ready": steps.run_reset_ready();
+      "apb_reset_ready": steps.run_apb_reset_ready();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     steps.wait_quiet();
