@@ -653,14 +653,15 @@ lengths count its cycles.
    * - ``rst_n``
      - ``clk``
      - 8 cycles
-     - 2 rising edges after it falls, with the outputs at their reset values after the third edge
+     - 2 rising edges after it falls, with the outputs at their reset values after the third edge and
+       every ``req_ready`` low from the second edge on
      - 4 rising edges after it rises
      - ``req_ready`` stays low while the page table is cleared, and the first cycle with ``req_ready``
        high follows the 261st rising edge after ``rst_n`` rises.
    * - ``presetn``
      - ``pclk``
      - 4 cycles
-     - 2 rising edges after it falls
+     - 2 rising edges after it falls, with ``pready`` low from the second edge on
      - 4 rising edges after it rises
      - ``pready`` stays low while the APB side is in reset, and an access still presented is served as
        a new one.
@@ -682,7 +683,8 @@ Scan and test mode
 ------------------
 
 The slice has 12 scan chains. No chain crosses a supply domain or a clock, and the 8 reset synchronizer
-flip-flops are left out of the chains, as are the spare flip-flops. Chains 0, 1, 3, 5 and 7 return their
+flip-flops are left out of the chains, as are the spare flip-flops. No chain ends on the first stage of a
+synchronizer, so no ``scan_out`` pin is driven from a node that can be metastable. Chains 0, 1, 3, 5 and 7 return their
 data inverted. HOLD's flip-flop (``u_regs.hold_q``) is an ordinary scan flip-flop at position 391 of the 950
 on chain 2.
 

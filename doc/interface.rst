@@ -380,7 +380,8 @@ until it returns to the bitmap.
 
 The counters are 32 bits wide and wrap. A counter is incremented at the second rising edge of ``clk``
 after its event, which is the edge that accepts a request for ACCEPT, the edge at which a walk is handed to
-the walk pipeline for MISS, and the allocator's status-2 decision for NOFREE. MISS also counts a walk that
+the walk pipeline for MISS, and the allocator's status-2 decision for NOFREE. The two walk lanes can both
+decide status 2 at one edge, and NOFREE then counts both. MISS also counts a walk that
 is sent again after a shootdown cancelled the port's translation. A walk that the walk pipeline replays
 (rule 1 of the specification), or retries after it has waited for a free page, is not counted again. A
 write loads a counter, byte by byte
@@ -556,12 +557,16 @@ the register file served before a core reset reached it, which can complete duri
 reset during a transfer between clocks).
 
 - ``rst_n`` reaches the logic 2 rising edges of ``clk`` after it falls, so the outputs take their reset
-  values after the third edge, and it releases the logic 4 edges after it rises. From then on all ``req_ready`` and ``rsp_valid`` outputs are low until the page table has
+  values after the third edge, and it releases the logic 4 edges after it rises. Every ``req_ready`` is
+  low from the second edge on, so no request is transferred at the third edge, which clears the queues.
+  After the release all ``req_ready`` and ``rsp_valid`` outputs are low until the page table has
   been cleared. The clear takes 256 cycles, and the first cycle with ``req_ready`` high follows the 261st
   rising edge after ``rst_n`` rises. A request accepted before the reset reached the logic gets no
   response if its response had not appeared by then. ``STATUS.CLEARING`` is high during the clear.
-- ``presetn`` acts on ``pclk`` with the same delays. ``pready`` stays low while the APB side is in reset. An
-  access that is still presented after the release is served as a new access.
+- ``presetn`` acts on ``pclk`` with the same delays. ``pready`` is low from the second rising edge of
+  ``pclk`` after ``presetn`` falls and stays low while the APB side is in reset, so no access completes at
+  the edge that clears the slave. An access that is still presented after the release is served as a new
+  access.
 
 The minimum length of each reset and what it clears are given in the specification (section Clocks and
 resets).

@@ -331,7 +331,9 @@ reset. Each of ``rst_n`` and ``presetn`` enters through a reset synchronizer (``
 flip-flops with asynchronous clear (DFFASRHQNx1) followed by two ordinary flip-flops. The ordinary stages
 make the assertion synchronous as well, so that a reset cannot reach some flip-flops of a held transfer
 before an edge and others after it. The reset reaches the logic 2 edges after the pin falls and releases
-it 4 edges after the pin rises. The synchronizer flip-flops are left out of the scan chains.
+it 4 edges after the pin rises. The registers behind ``req_ready`` and ``pready`` clear only at the third
+edge, the one that also clears the queue or the handshake, so both outputs are gated with the synchronized
+reset and are low from the second edge. The synchronizer flip-flops are left out of the scan chains.
 
 .. list-table::
    :header-rows: 1

@@ -105,7 +105,7 @@ module jessamine_pbuf
   logic                                   init_done;
   logic [6:0]                             free_lower;
   logic [6:0]                             free_upper;
-  logic                                   count_nofree;
+  logic [1:0]                             count_nofree;
 
   logic                      table_write;
   logic [PT_ADDR_BITS-1:0]   table_addr;
@@ -122,7 +122,7 @@ module jessamine_pbuf
   logic [PT_WORD_BITS-1:0]   update_word;
   logic [PPAGE_BITS-1:0]     update_page;
   logic                      update_shoot;
-  logic                      walk_nofree;
+  logic [1:0]                walk_nofree;
 
   logic [NUM_PORTS-1:0]                     port_bank_req;
   logic [NUM_PORTS-1:0][BANK_BITS-1:0]      port_bank_sel;
@@ -291,7 +291,7 @@ module jessamine_pbuf
     .shoot_ppage  (shoot_ppage),
     .free_lower   (free_lower),
     .free_upper   (free_upper),
-    .nofree_pulse (count_nofree),
+    .nofree_count (count_nofree),
     .table_write  (table_write),
     .table_addr   (table_addr),
     .table_wdata  (table_wdata),

@@ -13,7 +13,7 @@ module pbuf_alloc
   output logic                             init_done,
   output logic [PPAGE_BITS-1:0]            free_lower,
   output logic [PPAGE_BITS-1:0]            free_upper,
-  output logic                             nofree_pulse,
+  output logic [1:0]                       nofree_count,
 
   input  logic [NUM_PORTS-1:0]             free_valid,
   output logic [NUM_PORTS-1:0]             free_ready,
@@ -40,7 +40,7 @@ module pbuf_alloc
   input  logic [PT_WORD_BITS-1:0]          update_word,
   input  logic [PPAGE_BITS-1:0]            update_page,
   input  logic                             update_shoot,
-  input  logic                             nofree
+  input  logic [1:0]                       nofree
 );
 
   localparam int SLOT_BITS = $clog2(FREE_SLOTS);
@@ -358,11 +358,11 @@ module pbuf_alloc
     if (!rst_n) begin
       lower_count <= PPAGE_BITS'(HALF);
       upper_count <= PPAGE_BITS'(HALF);
-      nofree_pulse <= 1'b0;
+      nofree_count <= '0;
     end else begin
       lower_count <= lower_count - PPAGE_BITS'(lower_take) + PPAGE_BITS'(lower_return);
       upper_count <= upper_count - PPAGE_BITS'(upper_take) + PPAGE_BITS'(upper_return);
-      nofree_pulse <= nofree;
+      nofree_count <= nofree;
     end
   end
 

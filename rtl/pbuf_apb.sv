@@ -109,7 +109,9 @@ module pbuf_apb (
   end
 
   assign prdata = prdata_q;
-  assign pready = pready_q;
+  // Drop pready with the synchronized reset, because pready_q is cleared only at the edge after it, which
+  // also clears the handshake.
+  assign pready = pready_q && presetn;
   assign pslverr = pslverr_q;
 
   assign xfer_req = req_q;

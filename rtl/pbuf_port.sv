@@ -148,7 +148,9 @@ module pbuf_port
   logic                    take_upper;
 
   // Accept into the queue
-  assign req_ready = ready_q;
+  // Drop ready with the synchronized reset, because ready_q is cleared only at the edge after it, which
+  // also clears the queue. A push at that edge writes a slot that the reset leaves empty.
+  assign req_ready = ready_q && rst_n;
   assign push = req_valid && ready_q;
   assign pop = t_load && head_valid;
   assign head_valid = queue_count != '0;

@@ -26,7 +26,7 @@ module pbuf_regs (
   input  logic [6:0]  free_upper,
   input  logic [3:0]  count_accept,
   input  logic [3:0]  count_miss,
-  input  logic        count_nofree
+  input  logic [1:0]  count_nofree
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5042_5546;
@@ -38,6 +38,7 @@ module pbuf_regs (
   localparam logic [9:0] ADDR_FREE = 10'd3;
   localparam logic [9:0] ADDR_ACCEPT = 10'd4;
   localparam int NUM_COUNTERS = 9;
+  localparam int COUNT_NOFREE = 8;
 
   logic        req_sync;
   logic        apb_alive;
@@ -50,6 +51,7 @@ module pbuf_regs (
   logic [31:0] rdata_q;
   logic        error_q;
   logic [NUM_COUNTERS-1:0] pulse_q;
+  logic        nofree_pair_q;
   logic [31:0] count_q [NUM_COUNTERS];
   logic [31:0] byte_mask;
   logic [31:0] read_value;
@@ -113,12 +115,15 @@ module pbuf_regs (
   assign ctrl_isolate = isolate_q;
 
   // Register the count pulses
-  // While HOLD is set no event is taken, so that every counter stops at the same edge.
+  // While HOLD is set no event is taken, so that every counter stops at the same edge. Both walk lanes can
+  // answer status 2 in one cycle, so NOFREE can step by two.
   always_ff @(posedge clk) begin
     if (!rst_n || hold_q) begin
       pulse_q <= '0;
+      nofree_pair_q <= 1'b0;
     end else begin
-      pulse_q <= {count_nofree, count_miss, count_accept};
+      pulse_q <= {count_nofree != 2'd0, count_miss, count_accept};
+      nofree_pair_q <= count_nofree == 2'd2;
     end
   end
 
@@ -128,6 +133,9 @@ module pbuf_regs (
   for (genvar i = 0; i < NUM_COUNTERS; i++) begin : gen_count
     logic        count_clk;
     logic [31:0] count;
+    logic [31:0] step;
+
+    assign step = (i == COUNT_NOFREE && nofree_pair_q) ? 32'd2 : 32'd1;
 
     pbuf_clock_gate u_gate (
       .clk         (clk),
@@ -142,7 +150,7 @@ module pbuf_regs (
       end else if (write_en && xfer_addr == ADDR_ACCEPT + 10'(i)) begin
         count <= (count & ~byte_mask) | (xfer_wdata & byte_mask);
       end else if (pulse_q[i]) begin
-        count <= count + 32'd1;
+        count <= count + step;
       end
     end
 

@@ -33,7 +33,7 @@ module pbuf_walk
   output logic [PT_WORD_BITS-1:0]           update_word,
   output logic [PPAGE_BITS-1:0]             update_page,
   output logic                              update_shoot,
-  output logic                              nofree
+  output logic [1:0]                        nofree
 );
 
   localparam int PORT_BITS = $clog2(NUM_PORTS);
@@ -288,8 +288,9 @@ module pbuf_walk
     end
   end
 
-  assign nofree = (result[0] == R_FILL && status[0] == ST_NO_PAGE) ||
-                  (result[1] == R_FILL && status[1] == ST_NO_PAGE);
+  // Count the lanes that answer status 2
+  assign nofree = 2'(result[0] == R_FILL && status[0] == ST_NO_PAGE) +
+                  2'(result[1] == R_FILL && status[1] == ST_NO_PAGE);
 
   // Move the per-port walk state
   always_ff @(posedge clk) begin
