@@ -35,6 +35,9 @@ buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_tie_fanout -separation 1 TIELOx1_ASAP7_75t_R/L
 repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_R/H
+if {$place_max_fanout ne ""} {
+  set_max_fanout $place_max_fanout [current_design]
+}
 repair_design -slew_margin $place_slew_margin
 detailed_placement
 read_sdc $::env(SDC_FILE)

@@ -53,6 +53,10 @@ set scan_stripe_height 10.0
 set place_density 0.62
 set place_pad 1
 
+# The T stage's load enable of each port fans out to over 150 registers from one cell at the top. Split
+# at placement, its trees stay short when global routing detours them.
+set place_max_fanout [dict get {jessamine_pbuf 64 pbuf_sw {}} $level]
+
 # Slew is repaired at placement with a margin in percent, because routed
 # trees come out slower than the estimate. Without it, the scan enable's
 # tree to the banks' clock gates reached 0.343 ns at SS against 0.32 in
