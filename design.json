@@ -29,7 +29,7 @@
   "more_resets": [
     {"port": "presetn", "active": "low", "sync": false}
   ],
-  "bench": {"top": "pbuf_tb", "files": ["tb/pbuf_tb_pkg.sv", "tb/pbuf_ref.sv", "tb/pbuf_power_ctl.sv", "tb/pbuf_tb.sv"], "inc": [], "data": [], "seconds": 40, "timescale": "1ns/1ps", "plusargs": ["+test=workload", "+test=write_stream", "+test=latency", "+test=random +seed=1", "+test=exhaust", "+test=power +seed=1", "+test=resets +seed=1 +watchdog=400000", "+test=apb", "+test=free_race", "+test=random +seed=2", "+test=power +seed=2", "+test=races", "+test=nofree_multi", "+test=reset_ready +seed=1", "+test=apb_reset_ready +seed=1"]},
+  "bench": {"top": "pbuf_tb", "files": ["tb/pbuf_tb_pkg.sv", "tb/pbuf_ref.sv", "tb/pbuf_power_ctl.sv", "tb/pbuf_tb.sv"], "inc": [], "data": [], "seconds": 40, "timescale": "1ns/1ps", "plusargs": ["+test=workload", "+test=write_stream", "+test=latency", "+test=random +seed=1", "+test=exhaust", "+test=power +seed=1", "+test=resets +seed=1 +watchdog=400000", "+test=apb", "+test=free_race", "+test=random +seed=2", "+test=power +seed=2", "+test=races"]},
   "spec": "doc/spec.rst",
   "model": "tb/pbuf_ref.sv",
   "macros": ["fakeram_256x128", "fakeram7_256x32", "pbuf_sw"],

@@ -4030,19 +4030,26 @@ module pbuf_tb;
       "write_stream": steps.run_stream(1'b0);
       "latency": steps.run_latency();
       "random": steps.run_random();
-      "exhaust": steps.run_exhaust();
+      "exhaust": begin
+        steps.run_exhaust();
+        steps.run_nofree_multi();
+      end
       "power": steps.run_power();
       "resets": begin
         steps.run_resets();
         steps.run_apb_core_reset();
         steps.run_hold_reset();
+        steps.run_reset_ready();
       end
       "apb_core_reset": steps.run_apb_core_reset();
       "hold_reset": begin
         steps.power_on();
         steps.run_hold_reset();
       end
-      "apb": steps.run_apb();
+      "apb": begin
+        steps.run_apb();
+        steps.run_apb_reset_ready();
+      end
       "free_race": steps.run_free_race();
       "races": steps.run_races();
       "nofree_multi": steps.run_nofree_multi();
