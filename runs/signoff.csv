@@ -20,20 +20,20 @@ jessamine_pbuf,wire_length_um,490262
 jessamine_pbuf_1g2,bench_lines_per_cycle,3.456
 jessamine_pbuf_1g2,bench_read_latency_cycles,6
 jessamine_pbuf_1g2,bench_write_lines_per_cycle,3.044
-jessamine_pbuf_1g2,cell_area_um2,5971.05
+jessamine_pbuf_1g2,cell_area_um2,6056.24
 jessamine_pbuf_1g2,core_area_um2,36347.9
 jessamine_pbuf_1g2,die_area_um2,39062.5
 jessamine_pbuf_1g2,die_aspect,1.6
 jessamine_pbuf_1g2,excepted_endpoints,2238
 jessamine_pbuf_1g2,exceptions,19
-jessamine_pbuf_1g2,hold_slack_ns,0.008198
+jessamine_pbuf_1g2,hold_slack_ns,0.008249
 jessamine_pbuf_1g2,max_delays_ns,0.8333
 jessamine_pbuf_1g2,period_ns,0.8333
-jessamine_pbuf_1g2,power_mw,64.6436
-jessamine_pbuf_1g2,setup_slack_ns,0.031772
-jessamine_pbuf_1g2,synth_cells,24699
-jessamine_pbuf_1g2,timed_endpoints,56927
-jessamine_pbuf_1g2,wire_length_um,483226
+jessamine_pbuf_1g2,power_mw,65.0966
+jessamine_pbuf_1g2,setup_slack_ns,0.039737
+jessamine_pbuf_1g2,synth_cells,24560
+jessamine_pbuf_1g2,timed_endpoints,56939
+jessamine_pbuf_1g2,wire_length_um,476165
 jessamine_pbuf_1g2_eco2,bench_lines_per_cycle,3.456
 jessamine_pbuf_1g2_eco2,bench_read_latency_cycles,6
 jessamine_pbuf_1g2_eco2,bench_write_lines_per_cycle,3.044
