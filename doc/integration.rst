@@ -169,7 +169,7 @@ power, the power at which the grid is analysed. The drops of the two levels add 
 nominal voltage, so the whole budget lies between the pads and the cells. The drop in the package, the
 bumps and the board is outside it, and you must budget it at chip level.
 
-.. list-table:: Static IR drop at streaming power, run record_1_6
+.. list-table:: Static IR drop at streaming power, run record_1_7
    :header-rows: 1
    :widths: 22 26 26 26
 
@@ -178,20 +178,20 @@ bumps and the board is outside it, and you must budget it at chip level.
      - ``u_sw`` (at most 0.4%)
      - Both levels (at most 2.4%)
    * - VDD
-     - 1.262%
+     - 1.276%
      - not present
-     - 1.262%
+     - 1.276%
    * - VDD_SW
      - 0.886%
      - 0.226%
      - 1.112%
    * - VSS
-     - 1.121%
+     - 1.116%
      - 0.277%
-     - 1.399%
+     - 1.393%
 
 Each sum adds the unrounded drops of the two sign-off reports, as the project's IR check (``make
-check-ir-sum``) does. The streaming workload draws 64.6 mW at 1.2 GHz and TT in the same run, 22.3 mW of it in
+check-ir-sum``) does. The streaming workload draws 65.1 mW at 1.2 GHz and TT in the same run, 22.3 mW of it in
 ``u_sw`` on VDD_SW, which the top takes from the partition's own sign-off (release 1.5: 74.6 and 31.8 mW).
 Of the total, 31.2 mW is the fixed SRAM power of the grade, 3.6 mW for each data bank and 1.2 mW for each
 page-table macro, which is the specification's 3 mW and 1 mW scaled with the clock. The power and the drop
@@ -684,11 +684,11 @@ Scan and test mode
 
 The slice has 12 scan chains. No chain crosses a supply domain or a clock, and the 8 reset synchronizer
 flip-flops are left out of the chains, as are the spare flip-flops. No chain ends on the first stage of a
-synchronizer, so no ``scan_out`` pin is driven from a node that can be metastable. Chains 0, 1, 3, 5 and 7 return their
-data inverted. HOLD's flip-flop (``u_regs.hold_q``) is an ordinary scan flip-flop at position 391 of the 950
-on chain 2.
+synchronizer, so no ``scan_out`` pin is driven from a node that can be metastable. Chains 0, 3 and 6 return
+their data inverted. HOLD's flip-flop (``u_regs.hold_q``) is an ordinary scan flip-flop at position 753 of
+the 950 on chain 2.
 
-.. list-table:: Scan chains, chain files of the final layouts of release 1.5
+.. list-table:: Scan chains, chain files of the final layouts of release 1.7
    :header-rows: 1
    :widths: 14 12 30 14 30
 
@@ -697,12 +697,12 @@ on chain 2.
      - Domain
      - Flip-flops
      - Output
-   * - 0, 1, 3, 5 and 7
+   * - 0, 3 and 6
      - ``clk``
      - top, VDD
      - 949 each
      - inverted
-   * - 2, 4, 6 and 8
+   * - 1, 2, 4, 5, 7 and 8
      - ``clk``
      - top, VDD
      - 950 each
@@ -725,10 +725,11 @@ shifts a pattern through every chain of the final netlists and checks the length
 ``scan_en`` opens every clock gate, so each flip-flop is clocked in every shift cycle whatever its gate's
 functional enable holds.
 
-Against release 1.4 the top's ``clk`` chains hold one flip-flop more, HOLD's, and the stitch shares them out
-anew, so chains 4 and 6 are one longer, chain 5 is one shorter, and the inversions of chains 4 to 6 change.
+Against release 1.6 the top's ``clk`` chains hold two flip-flops more, because the registered count of
+status-2 decisions is two bits wide and NOFREE has a flag for a step of two. The stitch shares them out anew,
+so chains 1, 5 and 7 are one longer, chain 6 is one shorter, and the inversions of those four chains change.
 The chains are stitched in placement order, so the order of the flip-flops along every chain changes as
-well, and a test program written for release 1.4 must be generated again.
+well, and a test program written for an earlier release must be generated again.
 
 For a scan test, hold ``test_mode`` high for the whole test, power VDD_SW and wait for ``sw_pwr_ack``
 before you shift. In test mode ``sw_pwr_req`` is forced high, the domain clock runs, and the clamps are

@@ -150,3 +150,47 @@ that the fanout limit was tried in (every stage's inputs are those of that commi
    * - Top scan flip-flops on ``clk`` chains
      - 8,545
      - 8,547
+   * - Clock insertion and skew at SS (``checks/clock_tree``)
+     - 330.9 / 60.2 ps
+     - 322.9 / 54.9 ps
+   * - Summed IR drop, VDD / VDD_SW / VSS
+     - 1.26 / 1.11 / 1.40%
+     - 1.28 / 1.11 / 1.39%
+   * - Utilization, SLVT share
+     - 52.30%, 3.6%
+     - 52.53%, 6.1%
+   * - Spares, top / ``pbuf_sw``; worst change of slack by group
+     - 1.59% / 1.54%; 0.76 ps
+     - 1.66% / 1.54%; 0.08 ps
+   * - Coverage, mutants of the top
+     - 99.7 / 99.2%; 93.3 / 100%
+     - 99.7 / 99.2%; 93.3 / 100%
+
+The SLVT share rose because the power recovery, which moves cells to higher thresholds, was taken back. The
+same build's project checks passed: clamps (514 of 514 nets), isolation, reset, scan shift through all
+twelve chains, SLVT share, flat timing, clock tree, summed IR, outline and the contact check (none on either
+die). So did the partition's RTL equivalence with release 1.5 and its failing copies, the gate mutants, the
+copy assertions in all twelve bench runs, the spare checks with their failing DEFs, the spares' cost table,
+the shared-tie trial and the read-back of the hand-off views.
+
+No chain of the final top ends on a synchronizer's first stage. The three stand at positions 767 and 768 of
+chain 2 and 1 of chain 9, and the chains hold 949 or 950 flip-flops on ``clk`` (86 on ``pclk``). The pins of
+the final top were compared, pin by pin, with those of release 1.5's floorplan rebuilt at commit f25f590:
+all 1,231 stand at the same places. Release 1.6's 93 west pins had stood one M6 track north of them, and a
+rebuild of release 1.6's floorplan at 02356a3 shows the same track.
+
+Not met or not checked
+----------------------
+
+- The top's RTL is not proved against an earlier release, since its function changed on purpose. The
+  partition's RTL is proved equal to release 1.5's.
+- The bench's new cases do not reach a status-2 decision on the edge of a NOFREE write or of a change of
+  HOLD, status 2 on several ports while the upper half is disabled, writes or frees in flight at a core
+  reset, a core reset during the page-table clear, or engine traffic during an APB reset. Their resets rise
+  only at a falling clock edge.
+- The ECO's power recovery was taken back whole, so the top draws 0.45 mW more than release 1.6. Recovery to
+  a lower margin was not tried.
+- The fanout limit mends the nets that caused the first layout's failure. The route stage's repair still
+  resizes and buffers widely when its few-cell steps leave a miss, and that was not changed.
+- The SRAM-input hold buffers of the partition (31 against 22) and every other open item of release 1.6
+  stand, since the partition is unchanged.

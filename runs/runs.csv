@@ -90,3 +90,7 @@ release_1_6_top,jessamine_pbuf,signoff --release,31.8,0.0,8.2,0,0,5971,34093,sra
 drc_1_6_s2_top,jessamine_pbuf,signoff drc seed 2 on release_1_6,,,,,0,,,sram_gating.rst
 drc_1_6_s3_top,jessamine_pbuf,signoff drc seed 3 on release_1_6,,,,,0,,,sram_gating.rst
 drc_1_6_s2_sw,pbuf_sw,signoff drc seed 2 on release_1_6,,,,,0,,,sram_gating.rst
+layout_1_7a_top,jessamine_pbuf,global route of the route stage (WNS before its repair and overflow after it); ECO stage stopped with router violations,-15.5,-89.1,,14850,93,,,release_1_7.rst
+layout_1_7b_top,jessamine_pbuf,global route of the route stage with the fanout limit; reached GDS,4.8,0.0,,7,0,,,release_1_7.rst
+record_1_7_sw,pbuf_sw,signoff,39.7,0.0,8.9,0,0,949,6505,release_1_7.rst
+record_1_7_top,jessamine_pbuf,signoff,39.7,0.0,8.2,0,0,6056,32679,release_1_7.rst
