@@ -728,6 +728,6 @@ and is laid out from the RTL, so no ECO takes part in its build. Its RTL is prov
 patched RTL at both levels and, with HOLD held clear, to release 1.3's (``make rtl-equiv``).
 
 Release 1.4 builds from its own commit, cff1f07, with ``make signoff SIGNOFF_FLAGS=--release`` there. At that
-commit the lock item now fails on ``tb/pbuf_ref.sv`` and ``tb/pbuf_tb.sv``, because the locked bench is
-release 1.4's bench as this tree's ``tb/`` holds it. Releases 1.3 and earlier build from their own commits in
-the same way, with the same failure of the lock item.
+commit the lock item now fails on the locked bench files that changed after it, ``tb/pbuf_ref.sv`` among
+them. Releases 1.3 and earlier build from their own commits in the same way, with the same failure of the
+lock item.

@@ -179,6 +179,21 @@ the final top were compared, pin by pin, with those of release 1.5's floorplan r
 all 1,231 stand at the same places. Release 1.6's 93 west pins had stood one M6 track north of them, and a
 rebuild of release 1.6's floorplan at 02356a3 shows the same track.
 
+Release run
+-----------
+
+Run ``release_1_7`` is ``make signoff SIGNOFF_FLAGS=--release`` from a clean checkout of commit 8e511bf with
+an empty ``build/`` (75 minutes):
+
+::
+
+   SIGNOFF PASS pbuf_sw_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS jessamine_pbuf_1g2: 31 passed; not applicable: frozen, antenna, rebuilt
+
+Its placed, routed, ECO and final DEFs of both levels are byte-equal to run ``record_1_7``'s, its figure
+lines are equal, the project's checks and the other steps of ``make signoff`` passed, and its layout
+pictures are equal to the committed ones.
+
 Not met or not checked
 ----------------------
 

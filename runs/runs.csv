@@ -94,3 +94,5 @@ layout_1_7a_top,jessamine_pbuf,global route of the route stage (WNS before its r
 layout_1_7b_top,jessamine_pbuf,global route of the route stage with the fanout limit; reached GDS,4.8,0.0,,7,0,,,release_1_7.rst
 record_1_7_sw,pbuf_sw,signoff,39.7,0.0,8.9,0,0,949,6505,release_1_7.rst
 record_1_7_top,jessamine_pbuf,signoff,39.7,0.0,8.2,0,0,6056,32679,release_1_7.rst
+release_1_7_sw,pbuf_sw,signoff --release,39.7,0.0,8.9,0,0,949,6505,release_1_7.rst
+release_1_7_top,jessamine_pbuf,signoff --release,39.7,0.0,8.2,0,0,6056,32679,release_1_7.rst
