@@ -190,9 +190,11 @@ an empty ``build/`` (75 minutes):
    SIGNOFF PASS pbuf_sw_1g2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    SIGNOFF PASS jessamine_pbuf_1g2: 31 passed; not applicable: frozen, antenna, rebuilt
 
-Its placed, routed, ECO and final DEFs of both levels are byte-equal to run ``record_1_7``'s, its figure
-lines are equal, the project's checks and the other steps of ``make signoff`` passed, and its layout
-pictures are equal to the committed ones.
+Its final DEFs of both levels, and the top's placed, routed and ECO DEFs, are byte-equal to run
+``record_1_7``'s, its figure lines are equal, the project's checks and the other steps of ``make signoff`` passed, and its layout
+pictures are equal to the committed ones. ``make checks-broken`` on that build then showed each of the
+project's checks failing on its broken input. CI from a clean clone of commit e927fa9: 16 passed, 0 failed,
+914 s over its steps (a run of ``make checks-broken`` shared the machine).
 
 Not met or not checked
 ----------------------
