@@ -11,11 +11,11 @@ ifeq ($(filter tb/fakeram7_256x32.sv,$(BENCH_MODELS)),)
 $(error gate_tests.mk: the bench models do not include tb/fakeram7_256x32.sv)
 endif
 GATE_BENCH := tb/pbuf_tb_pkg.sv tb/pbuf_ref.sv tb/pbuf_power_ctl.sv
-GATE_TCACHE_FILES := $(GATE_BENCH) tb/pbuf_tcache_tb.sv
+GATE_TCACHE_FILES := $(GATE_BENCH) tb/pbuf_port_tb.sv
 
 # Runs of each test, and the text by which each mutant must be caught. The cache test takes every port unless
 # it is given one (+port=3).
-GATE_TCACHE_RUN :=
+GATE_TCACHE_RUN := +test=tcache
 GATE_TABLE_RUN := +test=latency
 GATE_SRAM_RUN := +seed=1 +sram_clock=gated
 GATE_TCACHE_CAUGHT := expected a hit
@@ -55,9 +55,9 @@ esac
 endef
 
 # Benches on the sources as they are
-$(GATE_DIR)/clean/pbuf_tcache_tb: $(GATE_MODELS) $(BENCH_RTL) $(GATE_TCACHE_FILES) design.json
-	$(call gate_build,pbuf_tcache_tb,$(GATE_DIR)/clean/tcache_obj,$(BENCH_RTL),$(GATE_TCACHE_FILES))
-	cp $(GATE_DIR)/clean/tcache_obj/pbuf_tcache_tb $@
+$(GATE_DIR)/clean/pbuf_port_tb: $(GATE_MODELS) $(BENCH_RTL) $(GATE_TCACHE_FILES) design.json
+	$(call gate_build,pbuf_port_tb,$(GATE_DIR)/clean/port_obj,$(BENCH_RTL),$(GATE_TCACHE_FILES))
+	cp $(GATE_DIR)/clean/port_obj/pbuf_port_tb $@
 
 $(GATE_DIR)/clean/pbuf_tb: $(GATE_MODELS) $(BENCH_RTL) $(BENCH_FILES) design.json
 	$(call gate_build,pbuf_tb,$(GATE_DIR)/clean/bench_obj,$(BENCH_RTL),$(BENCH_FILES))
@@ -68,8 +68,8 @@ $(GATE_DIR)/clean/pbuf_sw_tb: $(GATE_MODELS) $(SW_BENCH_RTL) $(SW_BENCH_FILES) d
 	cp $(GATE_DIR)/clean/sw_obj/pbuf_sw_tb $@
 
 .PHONY: gate-tests
-gate-tests: $(GATE_DIR)/clean/pbuf_tcache_tb $(GATE_DIR)/clean/pbuf_tb $(GATE_DIR)/clean/pbuf_sw_tb
-	$(call gate_run,$(GATE_DIR)/clean/pbuf_tcache_tb,$(GATE_TCACHE_RUN),$(GATE_DIR)/clean/tcache.log,PASS)
+gate-tests: $(GATE_DIR)/clean/pbuf_port_tb $(GATE_DIR)/clean/pbuf_tb $(GATE_DIR)/clean/pbuf_sw_tb
+	$(call gate_run,$(GATE_DIR)/clean/pbuf_port_tb,$(GATE_TCACHE_RUN),$(GATE_DIR)/clean/tcache.log,PASS)
 	$(call gate_run,$(GATE_DIR)/clean/pbuf_tb,$(GATE_TABLE_RUN),$(GATE_DIR)/clean/table.log,PASS)
 	$(call gate_run,$(GATE_DIR)/clean/pbuf_sw_tb,$(GATE_SRAM_RUN),$(GATE_DIR)/clean/sram.log,PASS)
 
@@ -90,9 +90,9 @@ $(GATE_DIR)/tcache_stuck/rtl/.patched: $(BENCH_RTL)
 	@diff -u rtl/pbuf_tcache.sv $(@D)/pbuf_tcache.sv | grep '^[-+] ' || true
 	touch $@
 
-$(GATE_DIR)/tcache_stuck/pbuf_tcache_tb: $(GATE_DIR)/tcache_stuck/rtl/.patched $(GATE_MODELS) $(GATE_TCACHE_FILES)
-	$(call gate_build,pbuf_tcache_tb,$(GATE_DIR)/tcache_stuck/obj,$(GATE_TCACHE_RTL),$(GATE_TCACHE_FILES))
-	cp $(GATE_DIR)/tcache_stuck/obj/pbuf_tcache_tb $@
+$(GATE_DIR)/tcache_stuck/pbuf_port_tb: $(GATE_DIR)/tcache_stuck/rtl/.patched $(GATE_MODELS) $(GATE_TCACHE_FILES)
+	$(call gate_build,pbuf_port_tb,$(GATE_DIR)/tcache_stuck/obj,$(GATE_TCACHE_RTL),$(GATE_TCACHE_FILES))
+	cp $(GATE_DIR)/tcache_stuck/obj/pbuf_port_tb $@
 
 # Mutant of the page table: the enable of table A stuck at 1 at the macro's ce_in, with its clock gate unchanged
 GATE_TABLE_RTL = $(patsubst rtl/%,$(GATE_DIR)/table_stuck/rtl/%,$(BENCH_RTL))
@@ -165,8 +165,8 @@ $(GATE_DIR)/sram_gate/pbuf_sw_tb: $(GATE_DIR)/sram_gate/rtl/.patched $(GATE_MODE
 GATE_SRAM_DROP_BANK := 5
 
 .PHONY: gate-mutants
-gate-mutants: $(GATE_DIR)/tcache_stuck/pbuf_tcache_tb $(GATE_DIR)/table_stuck/pbuf_tb $(GATE_DIR)/sram_gate/pbuf_sw_tb
-	$(call gate_run,$(GATE_DIR)/tcache_stuck/pbuf_tcache_tb,$(GATE_TCACHE_RUN),$(GATE_DIR)/tcache_stuck/tcache.log,FAIL,$(GATE_TCACHE_CAUGHT))
+gate-mutants: $(GATE_DIR)/tcache_stuck/pbuf_port_tb $(GATE_DIR)/table_stuck/pbuf_tb $(GATE_DIR)/sram_gate/pbuf_sw_tb
+	$(call gate_run,$(GATE_DIR)/tcache_stuck/pbuf_port_tb,$(GATE_TCACHE_RUN),$(GATE_DIR)/tcache_stuck/tcache.log,FAIL,$(GATE_TCACHE_CAUGHT))
 	$(call gate_run,$(GATE_DIR)/table_stuck/pbuf_tb,$(GATE_TABLE_RUN),$(GATE_DIR)/table_stuck/table.log,FAIL,$(GATE_TABLE_CAUGHT))
 	$(call gate_run,$(GATE_DIR)/sram_gate/pbuf_sw_tb,$(GATE_SRAM_RUN),$(GATE_DIR)/sram_gate/none.log,PASS)
 	$(call gate_run,$(GATE_DIR)/sram_gate/pbuf_sw_tb,$(GATE_SRAM_RUN) +stuck_bank=4,$(GATE_DIR)/sram_gate/stuck_4.log,FAIL,$(call GATE_SRAM_STUCK_CAUGHT,4))

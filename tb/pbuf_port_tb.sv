@@ -1,18 +1,22 @@
-// Translation cache replacement testbench
+// Engine port testbench
 
 `timescale 1ns / 1ps
 
-module pbuf_tcache_tb;
+module pbuf_port_tb;
 
   import pbuf_tb_pkg::*;
 
   localparam logic [11:0] REG_STATUS = 12'h008;
+  localparam logic [11:0] REG_FREE = 12'h00C;
   localparam logic [11:0] REG_MISS = 12'h020;
   localparam logic [2:0] STATE_ON = 3'd3;
 
   localparam int ENTRIES = 16;
   localparam int PAGES = 2 * ENTRIES;
   localparam int HIT_LATENCY = 6;
+  localparam logic [3:0] CONTEND_CONTEXT = 4'd5;
+  localparam int BURST = 16;
+  localparam int MOST_LOSSES = 3;
 
   // Clocks
   real clk_period = 1.0;
@@ -54,6 +58,7 @@ module pbuf_tcache_tb;
   logic rail_dropped;
   int unsigned errors = 0;
   longint watchdog_cycles = 40000;
+  string test_name;
 
   stimulus_t stimulus [4][$];
   longint sent_total = 0;
@@ -184,6 +189,10 @@ module pbuf_tcache_tb;
     return errors + u_ref.errors + u_power.rule_breaks + monitor_errors;
   endfunction
 
+  function automatic logic [127:0] random_line();
+    return {$urandom, $urandom, $urandom, $urandom};
+  endfunction
+
   // Drive the head of each queue
   always @(negedge clk) begin
     for (int k = 0; k < 4; k++) begin
@@ -200,7 +209,7 @@ module pbuf_tcache_tb;
         req_opcode[k] = 2'($urandom);
         req_context[k] = 4'($urandom);
         req_offset[k] = 10'($urandom);
-        req_wdata[k] = {$urandom, $urandom, $urandom, $urandom};
+        req_wdata[k] = random_line();
       end
     end
   end
@@ -235,12 +244,13 @@ module pbuf_tcache_tb;
     $finish;
   endtask
 
-  task automatic send(int port, logic [1:0] opcode, logic [3:0] context_id, int vpage, logic [127:0] wdata);
+  task automatic send(int port, logic [1:0] opcode, logic [3:0] context_id, int vpage, logic [127:0] wdata,
+                      logic [3:0] line = 4'd0);
     stimulus_t s;
     s.opcode = opcode;
     s.context_id = context_id;
     s.vpage = 6'(vpage);
-    s.line = 4'd0;
+    s.line = line;
     s.wdata = wdata;
     stimulus[port].push_back(s);
     sent_total++;
@@ -257,6 +267,11 @@ module pbuf_tcache_tb;
     end
     repeat (2) @(negedge clk);
   endtask
+
+  function automatic void clear_results();
+    for (int k = 0; k < 4; k++)
+      u_ref.results[k].delete();
+  endfunction
 
   // Take the answers of one port, oldest first
   function automatic void take_results(int port, ref request_t list [$]);
@@ -367,26 +382,12 @@ module pbuf_tcache_tb;
              PAGES, ENTRIES, port, misses_after - misses_before);
   endtask
 
-  // Stop a run that hangs
-  initial begin
-    void'($value$plusargs("watchdog=%d", watchdog_cycles));
-    wait (judge);
-    while (now() < watchdog_cycles)
-      @(negedge clk);
-    fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
-    finish_run();
-  end
-
-  initial begin
+  // Start from power-on and wait for the table clear and for the switched domain
+  task automatic start_up();
     logic [31:0] status;
     longint start;
-    int first_port = 0;
-    int last_port = 3;
-    if ($value$plusargs("port=%d", first_port))
-      last_port = first_port;
-    $display("test tcache, ports %0d to %0d, clk period %.3f ns", first_port, last_port, clk_period);
 
-    // Start from power-on with both resets asserted
+    // Assert both resets
     rst_n = 1'b0;
     presetn = 1'b0;
     psel = 1'b0;
@@ -405,7 +406,7 @@ module pbuf_tcache_tb;
     presetn = 1'b1;
     unusable_sure = 1'b0;
 
-    // Wait for the table clear and for the switched domain, so that every access answers status 0
+    // Wait until every access answers status 0
     start = now();
     do begin
       apb_read(REG_STATUS, status);
@@ -416,11 +417,122 @@ module pbuf_tcache_tb;
     end while (status[2:0] != STATE_ON || req_ready !== 4'b1111);
     usable_sure = 1'b1;
     $display("cycle %0d: ports ready and domain ON", now());
+  endtask
+
+  task automatic run_tcache();
+    int first_port = 0;
+    int last_port = 3;
+    if ($value$plusargs("port=%d", first_port))
+      last_port = first_port;
+    $display("test tcache, ports %0d to %0d, clk period %.3f ns", first_port, last_port, clk_period);
+    start_up();
 
     // Ports 1 to 3 read pages of context 8 that port 0 maps, and port 0 reads pages of context 9 that port 1 maps
     for (int k = first_port; k <= last_port; k++)
       run_port(k, k == 0 ? 1 : 0, k == 0 ? 4'd9 : 4'd8);
+  endtask
 
+  // Map one lower and one upper page and load every port's cache with both
+  task automatic load_contend_pages();
+    logic [31:0] free;
+
+    // Map virtual page 0 to the lower half and page 1 to the upper half, which the allocator takes in turn
+    for (int p = 0; p < 2; p++) begin
+      for (int l = 0; l < 4; l++)
+        send(0, OP_WRITE, CONTEND_CONTEXT, p, random_line(), 4'(l));
+      wait_idle();
+      apb_read(REG_FREE, free);
+      if (free[6:0] != 7'd63 || free[14:8] != 7'(64 - p))
+        fail($sformatf("page %0d did not map to the %s half: FREE %h", p, p == 0 ? "lower" : "upper", free));
+    end
+
+    // Load every port's cache
+    for (int k = 0; k < 4; k++)
+      for (int p = 0; p < 2; p++)
+        send(k, OP_READ, CONTEND_CONTEXT, p, '0);
+    wait_idle();
+    clear_results();
+  endtask
+
+  // Send hit writes and reads of four ports to one bank in the same cycles, for each bank
+  task automatic contend_banks();
+    request_t answers [$];
+    int served [longint];
+    int longest = 0;
+    for (int bank = 0; bank < 8; bank++) begin
+      int bank_longest = 0;
+      served.delete();
+
+      // Write the port's own line every fourth request and read the lines of all four ports between
+      for (int k = 0; k < 4; k++) begin
+        for (int n = 0; n < BURST; n++) begin
+          int owner = (k + n) % 4;
+          send(k, n % 4 == 0 ? OP_WRITE : OP_READ, CONTEND_CONTEXT, bank / 4, random_line(), 4'(4 * owner + bank % 4));
+        end
+      end
+      wait_idle();
+
+      // Count the cycles lost in arbitration. Without a loss a response comes 6 cycles after acceptance, or in the
+      // cycle after the previous response of its port.
+      for (int k = 0; k < 4; k++) begin
+        take_results(k, answers);
+        foreach (answers[i]) begin
+          int waited = latency_of(answers[i]) - HIT_LATENCY;
+          if (i > 0 && answers[i].respond - answers[i - 1].respond - 1 < waited)
+            waited = int'(answers[i].respond - answers[i - 1].respond - 1);
+          if (waited > bank_longest)
+            bank_longest = waited;
+          if (waited < 0)
+            fail($sformatf("port %0d response %0d from bank %0d came after %0d cycles, expected at least %0d", k, i,
+                           bank, latency_of(answers[i]), HIT_LATENCY));
+          if (waited > MOST_LOSSES)
+            fail($sformatf("port %0d response %0d waited %0d cycles for bank %0d, at most %0d lost arbitration cycles allowed",
+                           k, i, waited, bank, MOST_LOSSES));
+          served[answers[i].respond]++;
+        end
+      end
+
+      // Check one access per cycle
+      foreach (served[c])
+        if (served[c] > 1)
+          fail($sformatf("bank %0d answered %0d requests in cycle %0d, expected one access per cycle", bank,
+                         served[c], c));
+      $display("cycle %0d: bank %0d served four ports of %0d requests, longest wait %0d cycles", now(), bank, BURST,
+               bank_longest);
+      if (bank_longest > longest)
+        longest = bank_longest;
+    end
+    $display("cycle %0d: longest wait for a bank %0d cycles", now(), longest);
+  endtask
+
+  task automatic run_contention();
+    $display("test contention, clk period %.3f ns", clk_period);
+    start_up();
+    load_contend_pages();
+    contend_banks();
+  endtask
+
+  // Stop a run that hangs
+  initial begin
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    wait (judge);
+    while (now() < watchdog_cycles)
+      @(negedge clk);
+    fail($sformatf("watchdog: run still going after %0d cycles", watchdog_cycles));
+    finish_run();
+  end
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "tcache";
+    case (test_name)
+      "tcache": run_tcache();
+      "contention": run_contention();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    endcase
     wait_idle();
     finish_run();
   end
