@@ -63,11 +63,12 @@ synth: $(SYNTH_DIR)/pbuf_sw.v $(SYNTH_DIR)/jessamine_pbuf.v
 -include flow/flow.mk
 -include flow/handoff.mk
 
-# Testbench runs outside sign-off, the tests of the clock gates' enables and the HOLD cases' faults
+# Testbench runs outside sign-off, the tests of the clock gates' enables, the HOLD cases' faults and the arbiter tests
 -include tb/tb.mk
 -include tb/gate_tests.mk
 -include tb/copy_checks.mk
 -include tb/hold_cases.mk
+-include tb/arb_tests.mk
 
 # Netlist checks of the project's own
 -include checks/checks.mk
@@ -150,14 +151,14 @@ signoff: handoff-views pictures
 	$(SIGNOFF) run signoff/$(CONFIG_pbuf_sw).toml $(SIGNOFF_FLAGS)
 	$(SIGNOFF) run signoff/$(CONFIG_jessamine_pbuf).toml $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory checks
-	$(MAKE) --no-print-directory rtl-equiv rtl-equiv-broken gate-mutants copy-checks spare-check spare-check-broken \
+	$(MAKE) --no-print-directory rtl-equiv rtl-equiv-broken gate-mutants arb-tests copy-checks spare-check spare-check-broken \
 	  spare-cost spare-tie-trial
 	$(MAKE) --no-print-directory -j4 handoff-check
 
 # Continuous integration
 CI_FUNCTION := $(SIGNOFF_FUNCTION_CHECKS),coverage,mutants
 CI_STEPS := $(addprefix ci-function-,$(LEVELS)) gate-tests gate-mutants \
-  copy-checks copy-checks-broken hold-cases-broken \
+  copy-checks copy-checks-broken hold-cases-broken arb-tests \
   synth views-pbuf_sw place-jessamine_pbuf check-placed-jessamine_pbuf equiv-jessamine_pbuf $(addprefix early-,$(LEVELS)) \
   layout-ci check-chain-end-broken
 
