@@ -291,8 +291,8 @@ Proof that the function did not move:
 - The locked bench passes at both levels with the same figures (3.456 and 3.044 lines a cycle, read
   latency 6). Sign-off's mutation run left two survivors on gate enables. The page-table model now checks
   that ``ce_in`` is never held high without a clock edge, which catches the first in sign-off's own run,
-  and ``tb/pbuf_tcache_tb.sv`` reads a sliding window of 16 pages per port and checks the miss counter,
-  which catches the second (``make gate-mutants``). The cache's replacement pointer mutant of release 1.0
+  and the cache test (``tb/pbuf_port_tb.sv``, ``+test=tcache``) reads a sliding window of 16 pages per port
+  and checks the miss counter, which catches the second (``make gate-mutants``). The cache's replacement pointer mutant of release 1.0
   survives as before.
 
 Not gated, because the gate would not pay or would change a register's contents:
